@@ -5,7 +5,7 @@
 package ldpc_pkg;
 
   // sizing
-  localparam int CNU_COUNT = 2;
+  localparam int CNU_COUNT = 1;
 
   // code
   localparam int LAYERS    = 4;
