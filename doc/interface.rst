@@ -116,8 +116,8 @@ address  name                  type  reset       function
 0x00     ID                    RO    0x4C445043  block identifier
 0x01     CONTROL               RW    0           bit 0: write 1 to clear every counter; reads 0
 0x02     MAX_ITER              RW    10          bits 4:0, iteration limit; 0 acts as 1
-0x03     OFFSET_V              RW    4           bits 5:0, variable-to-check offset
-0x04     OFFSET_C              RW    4           bits 5:0, check-message offset
+0x03     OFFSET_V              RW    16          bits 5:0, variable-to-check offset
+0x04     OFFSET_C              RW    0           bits 5:0, check-message offset
 0x05     STATUS                RO    0           bit 0 decoding, bit 1 sending, bits 3:2 frames held
 0x06     FRAMES_IN             RO    0           input frames ended
 0x07     FRAMES_OUT            RO    0           output frames sent

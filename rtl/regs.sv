@@ -101,8 +101,8 @@ module regs (
   always_ff @(posedge clk) begin
     if (reset) begin
       max_iter <= 5'd10;
-      offset_v <= 6'd4;
-      offset_c <= 6'd4;
+      offset_v <= 6'd16;
+      offset_c <= 6'd0;
       scratch  <= '0;
     end else if (write) begin
       case (request_addr)

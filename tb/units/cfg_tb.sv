@@ -273,8 +273,8 @@ module cfg_tb;
     end
     expected[0] = BLOCK_ID;
     expected[2] = 32'd10;
-    expected[3] = 32'd4;
-    expected[4] = 32'd4;
+    expected[3] = 32'd16;
+    expected[4] = 32'd0;
     expected[5] = {28'd0, frames_held, sending, decoding};
   endfunction
 
