@@ -171,8 +171,9 @@ event                        outcome
 ===========================  ================================================================
 ``rst_core_n`` alone         Decoding, framing, output and the core registers return to their
                              reset state. Frames held or loading are dropped and are never
-                             output. ``llr_ready`` and ``dec_valid`` are 0 from the first
-                             ``clk_core`` edge of the reset until it ends. A register access
+                             output. The reset reaches the core logic on the second
+                             ``clk_core`` edge after ``rst_core_n`` falls, and ``llr_ready``
+                             and ``dec_valid`` are 0 from that edge until it ends. A register access
                              in progress is abandoned. ``cfg_ack`` is 0 from the third
                              ``clk_cfg`` edge after ``rst_core_n`` falls until the core reset
                              has ended in ``clk_cfg``, and an access whose ``cfg_req`` is
@@ -185,8 +186,11 @@ both                         Both of the above. The order in which they end is f
 ===========================  ================================================================
 
 No port accepts a transfer while the logic behind it is in reset. A beat
-accepted before a core reset reaches the core logic belongs to a dropped
-frame.
+taken at the first ``clk_core`` edge after ``rst_core_n`` falls, before
+the reset reaches the core logic, belongs to a dropped frame. A sender
+that resends after a reset must therefore resend whole frames, starting
+with the frame that was loading. The same holds for an output beat taken
+at that edge: its frame is not completed.
 
 4.3 Minimum lengths
 -------------------
