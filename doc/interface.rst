@@ -173,7 +173,8 @@ event                        outcome
                              reset state. Frames held or loading are dropped and are never
                              output. The reset reaches the core logic on the second
                              ``clk_core`` edge after ``rst_core_n`` falls, and ``llr_ready``
-                             and ``dec_valid`` are 0 from that edge until it ends. A register access
+                             and ``dec_valid`` are 0 just after that edge until the reset
+                             ends. A register access
                              in progress is abandoned. ``cfg_ack`` is 0 from the third
                              ``clk_cfg`` edge after ``rst_core_n`` falls until the core reset
                              has ended in ``clk_cfg``, and an access whose ``cfg_req`` is
@@ -186,11 +187,12 @@ both                         Both of the above. The order in which they end is f
 ===========================  ================================================================
 
 No port accepts a transfer while the logic behind it is in reset. A beat
-taken at the first ``clk_core`` edge after ``rst_core_n`` falls, before
-the reset reaches the core logic, belongs to a dropped frame. A sender
+taken at the first or second ``clk_core`` edge after ``rst_core_n``
+falls, before the reset reaches the core logic, belongs to a dropped
+frame. A sender
 that resends after a reset must therefore resend whole frames, starting
 with the frame that was loading. The same holds for an output beat taken
-at that edge: its frame is not completed.
+at those edges: its frame is not completed.
 
 4.3 Minimum lengths
 -------------------
