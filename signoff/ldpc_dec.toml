@@ -44,7 +44,7 @@ model = ["tb/models/fakeram7_128x64.v"]
 # ------------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
+hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow"
