@@ -1,0 +1,149 @@
+# ==============================================================================
+# Makefile : synthesis and layout of ldpc_dec
+# ==============================================================================
+
+THREADS   ?= 8
+BUILD_DIR := build/flow
+STAMP_DIR := $(BUILD_DIR)/stamps
+SYNTH_DIR := $(BUILD_DIR)/synth
+NETLIST   := $(SYNTH_DIR)/ldpc_dec.v
+PYTHON    ?= python3
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place cts route finish gds picture early \
+        check-floorplan count-vt clean FORCE
+
+all: finish picture
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+PACKAGES  := rtl/ldpc_pkg.sv rtl/ldpc_code_pkg.sv rtl/ldpc_sched_pkg.sv
+RTL_FILES := $(PACKAGES) $(sort $(filter-out $(PACKAGES),$(wildcard rtl/*.sv)))
+
+CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
+SETTINGS    := flow/settings.tcl flow/common.tcl tools/tools.mk
+
+# A stage is redone when the content of its inputs changes, not their dates:
+# each stamp holds the sums of the inputs and is rewritten only when these
+# differ from the last run.
+# $(call stamp_rule,NAME,INPUTS)
+define stamp_rule
+$(STAMP_DIR)/$(1).sum: $(2) FORCE | $(STAMP_DIR)
+	@{ sha256sum $(2); echo "$(TOOL_VERSIONS)"; echo "$(FLOW_HOME)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(STAMP_DIR) $(SYNTH_DIR) $(BUILD_DIR)/logs $(BUILD_DIR)/final $(BUILD_DIR)/pictures:
+	mkdir -p $@
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+$(eval $(call stamp_rule,synth,$(RTL_FILES) $(CONSTRAINTS) $(SETTINGS) tools/synth.tcl))
+
+synth: $(NETLIST)
+
+$(NETLIST): $(STAMP_DIR)/synth.sum | $(SYNTH_DIR)
+	$(call run_synthesis,$(SYNTH_DIR),$(RTL_FILES))
+	$(PYTHON) scripts/count_vt.py $(NETLIST) > $(SYNTH_DIR)/vt.txt
+
+# ------------------------------------------------------------------------------
+# Floorplan and power grid
+# ------------------------------------------------------------------------------
+
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl
+
+$(eval $(call stamp_rule,floorplan,$(NETLIST) $(CONSTRAINTS) $(SETTINGS) $(FLOORPLAN_SCRIPTS)))
+$(eval $(call stamp_rule,pdn,$(BUILD_DIR)/1_floorplan.odb $(SETTINGS) flow/pdn.tcl))
+
+floorplan: $(BUILD_DIR)/2_pdn.odb
+
+$(BUILD_DIR)/1_floorplan.odb $(BUILD_DIR)/1_floorplan.def &: $(STAMP_DIR)/floorplan.sum | $(BUILD_DIR)/logs
+	$(call run_layout,floorplan)
+
+$(BUILD_DIR)/2_pdn.odb $(BUILD_DIR)/2_pdn.def &: $(STAMP_DIR)/pdn.sum | $(BUILD_DIR)/logs
+	$(call run_layout,pdn)
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl
+
+$(eval $(call stamp_rule,place,$(BUILD_DIR)/2_pdn.odb $(CONSTRAINTS) $(SETTINGS) $(PLACE_SCRIPTS)))
+
+place: $(BUILD_DIR)/3_place.odb
+
+$(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_place.def $(BUILD_DIR)/3_place.v &: $(STAMP_DIR)/place.sum | $(BUILD_DIR)/logs
+	$(call run_layout,place)
+	$(PYTHON) scripts/count_vt.py $(BUILD_DIR)/3_place.def > $(BUILD_DIR)/reports/place_vt.txt
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+$(eval $(call stamp_rule,cts,$(BUILD_DIR)/3_place.odb $(CONSTRAINTS) $(SETTINGS) flow/cts.tcl))
+
+cts: $(BUILD_DIR)/4_cts.odb
+
+$(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/4_cts.def &: $(STAMP_DIR)/cts.sum | $(BUILD_DIR)/logs
+	$(call run_layout,cts)
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+$(eval $(call stamp_rule,route,$(BUILD_DIR)/4_cts.odb $(CONSTRAINTS) $(SETTINGS) flow/route.tcl))
+
+route: $(BUILD_DIR)/5_route.odb
+
+$(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.def &: $(STAMP_DIR)/route.sum | $(BUILD_DIR)/logs
+	$(call run_layout,route)
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+$(eval $(call stamp_rule,finish,$(BUILD_DIR)/5_route.odb $(CONSTRAINTS) $(SETTINGS) flow/finish.tcl))
+
+finish: $(BUILD_DIR)/final/ldpc_dec.def
+
+$(BUILD_DIR)/final/ldpc_dec.def $(BUILD_DIR)/6_final.odb &: $(STAMP_DIR)/finish.sum | $(BUILD_DIR)/logs $(BUILD_DIR)/final
+	$(call run_layout,finish)
+
+gds: $(BUILD_DIR)/final/ldpc_dec.gds
+
+$(BUILD_DIR)/final/ldpc_dec.gds: $(BUILD_DIR)/final/ldpc_dec.def flow/gds.py
+	$(call run_gds,$<,$@)
+
+# ------------------------------------------------------------------------------
+# Pictures and checks
+# ------------------------------------------------------------------------------
+
+PICTURES := $(BUILD_DIR)/pictures/place.png $(BUILD_DIR)/pictures/place_congestion.png
+
+picture: $(PICTURES)
+
+$(BUILD_DIR)/pictures/place.png: $(BUILD_DIR)/3_place.def flow/picture.tcl | $(BUILD_DIR)/pictures
+	$(call run_picture,$<,$@)
+
+$(BUILD_DIR)/pictures/place_congestion.png: $(BUILD_DIR)/3_place.def scripts/congestion_map.py | $(BUILD_DIR)/pictures
+	$(PYTHON) scripts/congestion_map.py --def $< --settings flow/settings.tcl \
+		--report $(BUILD_DIR)/reports/place_congestion.rpt --out $@
+
+check-floorplan: $(BUILD_DIR)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py --def $< --settings flow/settings.tcl
+
+count-vt: $(BUILD_DIR)/3_place.def
+	$(PYTHON) scripts/count_vt.py --limit 0.35 $(NETLIST) $<
+
+early: $(BUILD_DIR)/3_place.def
+	signoff run signoff/ldpc_dec.toml --early $<
+
+clean:
+	rm -rf $(BUILD_DIR)/*

@@ -1,0 +1,101 @@
+# ==============================================================================
+# common.tcl : libraries, constraints and wire models for each stage
+# ==============================================================================
+
+source flow/settings.tcl
+
+set build_dir   $::env(BUILD_DIR)
+set report_dir  $build_dir/reports
+file mkdir $report_dir
+set_thread_count $::env(THREADS)
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+proc read_libraries {corners} {
+    global macro_libraries
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+        foreach corner $corners {
+            foreach file [concat [cell_libraries $corner] $macro_libraries] {
+                read_liberty -corner $corner $file
+            }
+        }
+    } else {
+        foreach file [concat [cell_libraries [lindex $corners 0]] $macro_libraries] {
+            read_liberty $file
+        }
+    }
+}
+
+proc read_physical_libraries {} {
+    global tech_lef cell_lefs macro_lefs
+    read_lef $tech_lef
+    foreach file [concat $cell_lefs $macro_lefs] {
+        read_lef $file
+    }
+}
+
+proc apply_dont_use {} {
+    global dont_use_layout hold_cells
+    set_dont_use $dont_use_layout
+    unset_dont_use $hold_cells
+}
+
+# ------------------------------------------------------------------------------
+# Constraints and wires
+# ------------------------------------------------------------------------------
+
+proc read_constraints {} {
+    global platform_dir clock_wire_layer top_layer_rc
+    read_sdc constraints/func.sdc
+    source $platform_dir/setRC.tcl
+    foreach {layer resistance} $top_layer_rc {
+        set_layer_rc -layer $layer -resistance $resistance
+    }
+
+    # Clock nets are routed on M5, whose resistance is a third of the
+    # platform's clock estimate.
+    set_wire_rc -clock -layer $clock_wire_layer
+
+    time_scan_inputs
+}
+
+# The flow repairs the functional mode alone, where the scan inputs are held
+# by case analysis. They get the shift mode's early arrival here, at the mean
+# clock arrival, so that hold repair also covers the first flop of each chain.
+proc time_scan_inputs {} {
+    unset_case_analysis [get_ports scan_in*]
+    set core_inputs {}
+    for {set chain 0} {$chain < 16} {incr chain} {
+        lappend core_inputs [get_ports "scan_in\[$chain\]"]
+    }
+    set_input_delay {*}[at_mean_arrival clk_core] 0 $core_inputs
+    set_input_delay {*}[at_mean_arrival clk_cfg] 0 [get_ports {scan_in[16]}]
+}
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+proc report_stage {stage} {
+    global report_dir
+    set file $report_dir/$stage.txt
+    report_tns > $file
+    report_wns >> $file
+    report_worst_slack -max >> $file
+    report_worst_slack -min >> $file
+    report_design_area >> $file
+    report_checks -path_delay max -group_path_count 20 -format end >> $file
+    report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report_dir/${stage}_paths.txt
+    report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/${stage}_hold_paths.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_drv.txt
+
+    # SRAM read and write paths
+    set macros [get_cells -filter "ref_name =~ fakeram*" *]
+    report_checks -path_delay max -from $macros -group_path_count 5 -format end > $report_dir/${stage}_macro_paths.txt
+    report_checks -path_delay max -to $macros -group_path_count 5 -format end >> $report_dir/${stage}_macro_paths.txt
+    report_checks -path_delay max -from $macros -digits 1 >> $report_dir/${stage}_macro_paths.txt
+    report_checks -path_delay max -to $macros -digits 1 >> $report_dir/${stage}_macro_paths.txt
+}

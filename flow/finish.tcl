@@ -1,0 +1,49 @@
+# ==============================================================================
+# finish.tcl : fill, extraction, final timing and results
+# ==============================================================================
+
+source flow/common.tcl
+
+read_physical_libraries
+read_libraries {slow fast}
+read_db $build_dir/5_route.odb
+set ::clock_tree_built 1
+read_constraints
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Extracted timing
+# ------------------------------------------------------------------------------
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+file mkdir $build_dir/final
+write_db  $build_dir/6_final.odb
+write_def $build_dir/final/$design.def
+write_verilog $build_dir/final/$design.v
+
+# One set of extraction rules serves both corners. Each corner reads the
+# SPEF by itself, since an extraction in the session leaves the fast corner
+# short of its parasitics.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final/$design.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/final/$design.spef
+}
+report_stage final
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+foreach net {VDD VSS} {
+    analyze_power_grid -net $net -corner slow -error_file $report_dir/grid_$net.txt \
+        > $report_dir/ir_$net.txt
+}

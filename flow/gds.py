@@ -1,0 +1,54 @@
+# ==============================================================================
+# gds.py : final DEF merged with the cell layouts into GDS
+# ==============================================================================
+"""Stream the final DEF to GDS with the cell layouts of the kit.
+
+Run by KLayout in batch mode with -rd def_file=, out_file= and settings=.
+The LEF files are named in full, since the technology file's own LEF paths
+count from the DEF's folder and would drop the vias. Every cell of the
+design must come with a layout, except the fakeram macros, which have none;
+any other empty cell stops the run.
+"""
+
+import os
+import sys
+
+import pya
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(settings)), "..", "scripts"))
+from check_floorplan import read_settings, setting, tcl_list  # noqa: E402
+
+values = read_settings(settings)
+lefs = [setting(values, "tech_lef")] + tcl_list(setting(values, "cell_lefs")) + tcl_list(setting(values, "macro_lefs"))
+layouts = tcl_list(setting(values, "cell_gds"))
+
+technology = pya.Technology()
+technology.load(setting(values, "layout_tech"))
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lefs
+options.lefdef_config.macro_resolution_mode = 1
+
+layout = pya.Layout()
+layout.read(def_file, options)
+for path in layouts:
+    layout.read(path)
+
+# The cell layouts bring every cell of the kit; only the design's tree is kept.
+top = layout.cell(setting(values, "design"))
+if top is None:
+    print("ERROR the DEF holds no design cell")
+    sys.exit(1)
+
+empty = []
+for index in top.called_cells():
+    cell = layout.cell(index)
+    if cell.is_empty() and not cell.name.startswith("fakeram"):
+        empty.append(cell.name)
+if empty:
+    print(f"ERROR cells without a layout: {', '.join(sorted(empty)[:10])}")
+    sys.exit(1)
+
+save = pya.SaveLayoutOptions()
+save.select_cell(top.cell_index())
+layout.write(out_file, save)
+print(f"wrote {out_file}")

@@ -1,0 +1,53 @@
+# ==============================================================================
+# route.tcl : global route, repair on routes and detailed route
+# ==============================================================================
+
+source flow/common.tcl
+
+read_physical_libraries
+read_libraries {slow fast}
+read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_constraints
+apply_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+global_route -congestion_report_file $report_dir/route_congestion.rpt
+estimate_parasitics -global_routing
+report_stage groute_start
+
+# Repairs move cells, so their nets are routed again at the end.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion.rpt
+
+estimate_parasitics -global_routing
+report_stage groute
+
+write_db  $build_dir/5_groute.odb
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+set top [lindex [split $signal_layers -] 1]
+detailed_route -output_drc $report_dir/route_drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top \
+    -verbose 1
+
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+write_db  $build_dir/5_route.odb
+write_def $build_dir/5_route.def

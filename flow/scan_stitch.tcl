@@ -1,0 +1,173 @@
+# ==============================================================================
+# scan_stitch.tcl : scan chains stitched by placement
+# ==============================================================================
+
+# Chains 0 to 15 share the clk_core flops in strips of equal count across the
+# core, each run north along the west half of its strip and back south along
+# the east half, so that both ends lie near the south pins. Chain 16 holds
+# the clk_cfg flops.
+set block [ord::get_db_block]
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# The clock port behind a clock pin, through clock gates and buffers
+proc clock_source {net} {
+    global clock_source_of
+    if {[info exists clock_source_of($net)]} {
+        return $clock_source_of($net)
+    }
+    set source ""
+    foreach bterm [$net getBTerms] {
+        set source [$bterm getName]
+    }
+    if {$source eq ""} {
+        set driver [net_driver $net]
+        if {$driver ne ""} {
+            set inst [$driver getInst]
+            foreach pin {CLK A} {
+                set input [$inst findITerm $pin]
+                if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+                    set source [clock_source [$input getNet]]
+                    break
+                }
+            }
+        }
+    }
+    set clock_source_of($net) $source
+    return $source
+}
+
+proc position {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_out"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# Removes a cell whose output is read by nothing, and then its drivers alike
+proc remove_dead_driver {net} {
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} return
+    set driver [net_driver $net]
+    if {$driver eq ""} return
+    set inst [$driver getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    foreach input $inputs {
+        remove_dead_driver $input
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Flops by clock
+# ------------------------------------------------------------------------------
+
+set core_flops {}
+set cfg_flops  {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set source [clock_source [[$inst findITerm CLK] getNet]]
+    switch $source {
+        clk_core { lappend core_flops [list $inst {*}[position $inst]] }
+        clk_cfg  { lappend cfg_flops  [list $inst {*}[position $inst]] }
+        default  { error "[$inst getName] is clocked from '$source', no scan clock" }
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Order
+# ------------------------------------------------------------------------------
+
+# North on the west half, south on the east half
+proc u_order {flops} {
+    set flops [lsort -integer -index 1 $flops]
+    set half  [expr {[llength $flops] / 2}]
+    set west  [lsort -integer -index 2 [lrange $flops 0 [expr {$half - 1}]]]
+    set east  [lsort -integer -decreasing -index 2 [lrange $flops $half end]]
+    lmap entry [concat $west $east] { lindex $entry 0 }
+}
+
+# A chain must not end on a synchronizer's first stage, which would then
+# drive a scan output straight from a metastable flop.
+proc safe_end {chain} {
+    set last [expr {[llength $chain] - 1}]
+    for {set index $last} {$index >= 0} {incr index -1} {
+        if {![regexp {\.stage1(\[|\$|$)} [[lindex $chain $index] getName]]} break
+    }
+    if {$index < 0} {
+        error "every flop of a chain is a synchronizer's first stage"
+    }
+    if {$index != $last} {
+        set flop  [lindex $chain $index]
+        set chain [lreplace $chain $index $index]
+        lappend chain $flop
+    }
+    return $chain
+}
+
+set chains {}
+set core_flops [lsort -integer -index 1 $core_flops]
+set total [llength $core_flops]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set first [expr {$chain * $total / $scan_chains}]
+    set last  [expr {($chain + 1) * $total / $scan_chains - 1}]
+    lappend chains [safe_end [u_order [lrange $core_flops $first $last]]]
+}
+lappend chains [safe_end [u_order $cfg_flops]]
+
+# ------------------------------------------------------------------------------
+# Stitch
+# ------------------------------------------------------------------------------
+
+set report [open $report_dir/scan_chains.txt w]
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    set flops [lindex $chains $chain]
+    set net [port_net "scan_in\[$chain\]"]
+    foreach flop $flops {
+        [$flop findITerm SI] connect $net
+        set net [output_net $flop QN]
+    }
+
+    # The scan output was tied low in the RTL.
+    set out  [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$out getNet]
+    $out disconnect
+    $out connect $net
+    if {$tied ne "NULL"} {
+        remove_dead_driver $tied
+    }
+    puts $report [format "chain %2d  %6d flops  %s .. %s" $chain [llength $flops] \
+        [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+}
+close $report
+puts "stitched [llength $chains] scan chains"

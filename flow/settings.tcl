@@ -1,0 +1,214 @@
+# ==============================================================================
+# settings.tcl : layout settings of ldpc_dec by stage
+# ==============================================================================
+
+set design        ldpc_dec
+set platform_dir  $::env(FLOW_HOME)/platforms/asap7
+set lib_dir       $platform_dir/lib/NLDM
+set lef_dir       $platform_dir/lef
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+# LVT is the main flavour, SLVT serves late paths, and RVT is read only for
+# the clock gate cell that the RTL instantiates.
+set cell_flavours {LVT SLVT}
+set gate_flavour  RVT
+set corner_tags   {slow SS fast FF typical TT}
+
+proc cell_libraries {corner} {
+    global lib_dir cell_flavours gate_flavour corner_tags
+    set tag [dict get $corner_tags $corner]
+    set files {}
+    foreach flavour $cell_flavours {
+        lappend files $lib_dir/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
+        foreach group {AO OA SIMPLE} {
+            lappend files $lib_dir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_211120.lib.gz
+        }
+        lappend files $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${tag}_nldm_220122.lib.gz
+    }
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${gate_flavour}_${tag}_nldm_220123.lib
+    return $files
+}
+
+# The fakeram views are typical only and serve every corner.
+set macro_libraries [list \
+    $lib_dir/fakeram_256x128.lib \
+    $lib_dir/fakeram_256x64.lib \
+    $lib_dir/fakeram7_128x64.lib]
+
+set tech_lef      $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+    $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef]
+set macro_lefs [list \
+    $lef_dir/fakeram_256x128.lef \
+    $lef_dir/fakeram_256x64.lef \
+    $lef_dir/fakeram7_128x64.lef]
+
+# The fakeram macros have no layout of their own.
+set layout_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds [list \
+    $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+    $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds \
+    $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds]
+
+# ------------------------------------------------------------------------------
+# Cells
+# ------------------------------------------------------------------------------
+
+# The smallest drive strengths crowd the pins, DFFHQx4 has no scan twin, and
+# scan flops are put in by the layout flow. No register may have an
+# asynchronous reset, since no scan flop has one.
+set dont_use_common {
+    *x1p*_ASAP7*
+    *xp*_ASAP7*
+    DFFHQx4_*
+    DFFLQx4_*
+    DFFASRHQNx1_*
+    DHLx*
+    DLLx*
+    ICG*
+    *_ASAP7_75t_R
+}
+set dont_use_synthesis [concat $dont_use_common {SDF*}]
+set dont_use_layout    $dont_use_common
+
+# Delay cells for hold repair at the SRAM inputs are freed from the xp ban.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+set tap_cell      TAPCELL_ASAP7_75t_L
+# Fill of each flavour, since a gap takes the implant of its neighbours
+set fill_cells {}
+foreach flavour {L SL R} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+set tie_high_cell TIEHIx1_ASAP7_75t_L
+set tie_low_cell  TIELOx1_ASAP7_75t_L
+set port_buffer   BUFx2_ASAP7_75t_L
+set slvt_limit    0.35
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+set synthesis_sdc    constraints/func.sdc
+set synthesis_effort medium
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Cells with their scan flops, taps and macros take this share of the core.
+set core_utilization 0.66
+set core_aspect      1.25
+set core_margin      2.16
+
+set site          asap7sc7p5t
+set row_height    0.270
+set macro_x_grid  0.432
+set macro_y_grid  2.160
+
+# Every macro pin edge faces a channel, and the other edges keep a halo.
+set macro_channel 10.8
+set macro_halo    1.08
+set channel_mouth 6.48
+
+# Macros stacked in a column stand apart, or the pins at the bottom edge of
+# the upper one fall within M4 spacing of the lower one's obstruction.
+set macro_stack_gap 2.16
+
+# Macro columns from west to east. Each entry is a name, the pattern of its
+# instances, the master, the count, the orientation and the vertical
+# alignment. MY puts the pins on the east edge, R0 on the west edge. A flex
+# entry takes a share of the width that the columns leave.
+set macro_columns {
+    {soft   {u_llr_in.u_soft_ram_*.u_macro}       fakeram_256x64  4 MY top}
+    {post0  {u_post_bank_0.u_ram_*.u_macro}       fakeram_256x128 2 MY top}
+    {post1  {u_post_bank_1.u_ram_*.u_macro}       fakeram_256x128 2 MY top}
+    {post2  {u_post_bank_2.u_ram_*.u_macro}       fakeram_256x128 2 MY top}
+    {post3  {u_post_bank_3.u_ram_*.u_macro}       fakeram_256x128 2 MY top}
+    {flex 2}
+    {cmsg_a {u_cmsg_mem.u_ram_[01].u_macro}       fakeram_256x128 2 R0 top}
+    {flex 1}
+    {cmsg_b {u_cmsg_mem.u_ram_[23].u_macro}       fakeram_256x128 2 R0 top}
+    {cmsg_c {u_cmsg_mem.u_ram_[45].u_macro}       fakeram_256x128 2 R0 top}
+    {flex 1}
+    {hd     {*u_hd_ram.u_macro}                    fakeram7_128x64 1 MY middle}
+    {gap 10.8}
+}
+set allowed_orientations {R0 R180 MX MY}
+
+# Pin sides, as edge and the share of its length
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical   {M5 M7}
+set pin_regions {
+    {{llr_*}                                   left   0.02 0.22}
+    {{dec_*}                                   right  0.30 0.70}
+    {{cfg_* clk_* rst_* scan_*}                bottom 0.02 0.98}
+}
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+# Straps as layer, width, spacing, pitch and offset in um
+set power_straps {
+    {M5 0.120 0.072  5.400 0.300}
+    {M6 0.288 0.096  5.400 0.513}
+    {M7 0.544 0.128 21.600 2.000}
+    {M8 1.600 1.600 21.600 4.000}
+    {M9 1.600 1.600 21.600 6.000}
+}
+set power_pin_layer M9
+
+# V6 and V8 arrays at the default pitch break the spacing rules.
+set power_cut_pitch {M6 0.078 M8 0.114}
+
+# M8 and M9 have no resistance in the technology file.
+set top_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set tap_distance       25
+set place_density      0.62
+set place_seed         1
+set setup_margin       0
+set hold_margin        15
+set scan_chains        16
+set scan_en_port       scan_en
+set scan_flop_map {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+    DFFLQNx1 SDFLx1
+    DFFLQNx2 SDFLx2
+    DFFLQNx3 SDFLx3
+}
+
+# Placed cells, taps and macros may fill this share of the core.
+set placed_utilization_limit 0.75
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+set clock_wire_layer  M5
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew    30
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set signal_layers     M2-M7
+set clock_layers      M4-M7
+set top_signal_layer  M7
+set layer_adjustment  0.25
