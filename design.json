@@ -74,7 +74,8 @@
       "+test=registers",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=scan_reset"
     ]
   },
   "spec": "doc/specification.rst",
