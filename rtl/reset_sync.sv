@@ -10,6 +10,9 @@ module reset_sync (
 );
 
   logic synced_n;
+  logic pin_asserted;
+  logic synced_asserted;
+  logic functional_mode;
 
   sync_2ff #(
     .WIDTH (1)
@@ -19,7 +22,18 @@ module reset_sync (
     .q   (synced_n)
   );
 
-  // scan bypass
-  assign reset = scan_mode ? ~reset_pin_n : ~synced_n;
+  assign pin_asserted    = ~reset_pin_n;
+  assign synced_asserted = ~synced_n;
+  assign functional_mode = ~scan_mode;
+
+  // Scan bypass as a kit cell, so that synthesis cannot merge the raw pin
+  // into logic that scan_mode = 0 no longer cuts structurally.
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (scan_mode),
+    .A2 (pin_asserted),
+    .B1 (functional_mode),
+    .B2 (synced_asserted),
+    .Y  (reset)
+  );
 
 endmodule

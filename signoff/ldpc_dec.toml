@@ -59,6 +59,27 @@ from   = ["rst_core_n", "rst_cfg_n"]
 modes  = ["func"]
 reason = "reset pins, synchronized on both edges in their own domain"
 
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset_core.u_sync.stage2"]
+reason = "core reset into clk_cfg, through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_if.request", "u_regs.acknowledge_core"]
+reason = "four-phase register-port request and acknowledge levels"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_if.request_addr", "u_cfg_if.request_wdata", "u_cfg_if.request_we"]
+reason = "held from before the request rises until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.acknowledge_rdata"]
+to     = ["u_cfg_if.cfg_rdata"]
+reason = "held while the acknowledge level is high, and taken after its synchronizer"
+
 # ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------

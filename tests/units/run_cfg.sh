@@ -12,6 +12,7 @@ seeds=${SEEDS:-"1 2 3 4 5 6"}
 rtl=(
   "$root/rtl/sync_2ff.sv"
   "$root/rtl/reset_sync.sv"
+  "$root/tb/models/AO22x1_ASAP7_75t_L.v"
   "$root/rtl/cfg_if.sv"
   "$root/rtl/cfg_cdc.sv"
   "$root/rtl/regs.sv"
