@@ -17,7 +17,7 @@ python3 - "$build/files.f" <<'PY'
 import json, sys
 design = json.load(open("design.json"))
 files = design["files"] + ["tb/models/" + name for name in
-         ("fakeram_256x128.v", "fakeram_256x64.v", "fakeram7_128x64.v", "ICGx2_ASAP7_75t_R.v")]
+         ("fakeram_256x128.v", "fakeram_256x64.v", "fakeram7_128x64.v", "ICGx2_ASAP7_75t_R.v", "AO22x1_ASAP7_75t_L.v")]
 files += design["bench"]["files"]
 open(sys.argv[1], "w").write("\n".join(files) + "\n")
 PY
