@@ -32,9 +32,9 @@ R3    a variable-to-check symbol missing from the     margin    the posterior la
       new message is known only after message                   they arrive and merges the variable-to-check        posterior_loop_cycles``; ``lists`` case with
       entry 7, so the loop tail was 9 to 12                     candidates within 4 cycles; 2 cycles per ECN        disjoint symbol sets
       cycles, not 3                                             stage is a hard requirement
-R4    the soft-input column, two posterior stacks     target    check-message macros split into two groups with     first placement's congestion map and macro paths
-      and the hard-decision macro leave too little              the ECN networks between them                       (runs/); floorplan target script in CI
-      width for the lanes and ECNs
+R4    the soft-input column, two posterior stacks     target    upright macro columns along the north edge, the     congestion maps and macro paths of runs 01 and 02;
+      and the hard-decision macro leave too little              lanes and ECNs between the posterior and check-     floorplan target script in CI
+      width for the lanes and ECNs                              message columns and in the strip below them
 R5    85,000 cells in 11,700 um2 leave less than an   target    cells estimated at 17,000 um2 and the outline set   trial synthesis area and placed utilization in
       INVx1 for each non-flop cell                              from the trial synthesis area                       runs/
 R6    ``llr_last`` early or missing has no defined    target    frames end on ``llr_last``; a frame of other than   ``framing`` case in the bench
