@@ -15,7 +15,7 @@ include tools/tools.mk
 .PHONY: all synth floorplan place cts route finish gds picture early \
         check-floorplan count-vt clean FORCE
 
-all: finish picture
+all: finish gds picture
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -147,3 +147,37 @@ early: $(BUILD_DIR)/3_place.def
 
 clean:
 	rm -rf $(BUILD_DIR)/*
+
+# ------------------------------------------------------------------------------
+# Tests and sign-off
+# ------------------------------------------------------------------------------
+
+.PHONY: ci test-model test-units function layout-checks signoff
+
+SIGNOFF_CONFIG := signoff/ldpc_dec.toml
+CI_DIR         := build/ci
+
+test-model:
+	$(PYTHON) -m unittest discover -s tests/model
+	$(PYTHON) model/bank_schedule.py --check
+
+test-units:
+	tests/units/run.sh
+	tests/units/run_cfg.sh
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+
+# The routed layout is held to the checks that CI owes it: constraints that
+# match, no unconstrained endpoint, legal macros, connected supplies, routed
+# nets, no router violation and no negative slack beyond signoff/pending.
+layout-checks: finish
+	$(MAKE) check-floorplan
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD_DIR)/final/ldpc_dec.def --settings flow/settings.tcl
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only placement,macros,grid,routing,parasitics,sdc,constrained,exceptions,slack --out $(CI_DIR)/layout
+
+ci: test-model test-units function layout-checks
+
+signoff: all
+	signoff run $(SIGNOFF_CONFIG) -j 4

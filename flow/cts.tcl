@@ -74,6 +74,7 @@ proc net_driver_position {net} {
     return {}
 }
 
+set db [ord::get_db]
 set hung [open $report_dir/sram_clocks.txt w]
 foreach entry $sram_clocks {
     lassign $entry inst net_name
@@ -92,11 +93,23 @@ foreach entry $sram_clocks {
             set best_distance $distance
         }
     }
-    $pin connect $best
+
+    # Each SRAM gets a clock buffer of its own beside the leaf's driver, so
+    # that the long wire to a far macro does not slow the leaf's registers.
+    lassign [net_driver_position $best] lx ly
+    set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] "sram_clkbuf_[llength [$block getInsts]]"]
+    set buffered [odb::dbNet_create $block "sram_clknet_[$buffer getName]"]
+    $buffered setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $buffered
+    $pin connect $buffered
+    $buffer setLocation $lx $ly
+    $buffer setPlacementStatus PLACED
     puts $hung [format "%-40s %-20s %-24s %8.1f um" [$inst getName] $net_name [$best getName] \
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 close $hung
+global_connect
 
 # ------------------------------------------------------------------------------
 # Repair behind the tree

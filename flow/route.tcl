@@ -23,9 +23,10 @@ report_stage groute_start
 
 # Repairs move cells, so their nets are routed again at the end.
 global_route -start_incremental
+# Setup and hold are repaired in one call, so that the hold cells on the
+# scan links and the sizing for setup see each other.
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup_margin $route_setup_margin -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion.rpt
 

@@ -156,13 +156,16 @@ set pin_regions {
 # Power grid
 # ------------------------------------------------------------------------------
 
-# Straps as layer, width, spacing, pitch and offset in um
+# Straps as layer, width, spacing, pitch and offset in um. The top three
+# layers carry most of the drop, since M9 is thin and the feed points lie
+# 43.2 um apart (run 03): they take half the pitch, and M8 and M9 the widest
+# strap that the rules allow (2 um).
 set power_straps {
     {M5 0.120 0.072  5.400 0.300}
     {M6 0.288 0.096  5.400 0.513}
-    {M7 0.544 0.128 21.600 2.000}
-    {M8 1.600 1.600 21.600 4.000}
-    {M9 1.600 1.600 21.600 6.000}
+    {M7 0.544 0.128 10.800 2.000}
+    {M8 2.000 1.600 10.800 4.000}
+    {M9 2.000 1.600 10.800 6.000}
 }
 set power_pin_layer M9
 
@@ -179,7 +182,9 @@ set top_layer_rc {M8 8.4e-3 M9 8.9e-3}
 set tap_distance       25
 set place_density      0.62
 set place_seed         1
-set setup_margin       0
+# Sign-off's own extraction read 35 ps more on the worst path than the
+# flow's final estimate (run 03), so repair keeps 40 ps in hand.
+set setup_margin       40
 set hold_margin        15
 set scan_chains        16
 set scan_en_port       scan_en
@@ -203,10 +208,15 @@ set clock_wire_layer  M5
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew    30
+set sram_clock_buffer BUFx8_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
+
+# Setup repair on the global routes keeps some slack in hand for what
+# detailed routing and extraction add.
+set route_setup_margin 45
 
 set signal_layers     M2-M7
 set clock_layers      M4-M7
