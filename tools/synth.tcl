@@ -50,7 +50,8 @@ read_sdc -read_dir /opt/signoff $synthesis_sdc
 # Build
 # ------------------------------------------------------------------------------
 
-synthesize -effort $synthesis_effort
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort $synthesis_effort -stages $result_dir/stages
 
 report_results                      > $result_dir/results.txt
 report_estimate -path_count 4       > $result_dir/estimate.txt

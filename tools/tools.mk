@@ -46,3 +46,12 @@ define run_gds
 klayout -zz -rd def_file=$(1) -rd out_file=$(2) -rd settings=flow/settings.tcl \
 	-r flow/gds.py > $(BUILD_DIR)/logs/gds.log 2>&1
 endef
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+# $(call run_equivalence,NETLIST)
+define run_equivalence
+tools/eqcheck.sh --threads 4 $(1)
+endef
