@@ -152,7 +152,7 @@ clean:
 # Tests and sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: ci test-model test-units function layout-checks signoff
+.PHONY: ci test-model test-units function layout-checks equivalence signoff
 
 SIGNOFF_CONFIG := signoff/ldpc_dec.toml
 CI_DIR         := build/ci
@@ -177,7 +177,10 @@ layout-checks: finish
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only placement,macros,grid,routing,parasitics,sdc,constrained,exceptions,slack --out $(CI_DIR)/layout
 
-ci: test-model test-units function layout-checks
+equivalence: finish
+	$(call run_equivalence,$(BUILD_DIR)/final/ldpc_dec.v)
+
+ci: test-model test-units function layout-checks equivalence
 
 signoff: all
 	signoff run $(SIGNOFF_CONFIG) -j 4
