@@ -1,9 +1,9 @@
 .. ============================================================================
-.. 03_floorplan_check.rst : floorplan check against a broken layout
+.. 05_floorplan_check.rst : floorplan check against a broken layout
 .. ============================================================================
 
 ==================================
-Run 03: floorplan check must fail
+Run 05: floorplan check must fail
 ==================================
 
 1. Purpose
