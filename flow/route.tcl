@@ -23,9 +23,13 @@ report_stage groute_start
 
 # Repairs move cells, so their nets are routed again at the end.
 global_route -start_incremental
+
+# Four scan-enable pins came out of extraction 18% over the slew limit
+# (run 04), so the repair on the routes keeps a fifth in hand.
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+
 # Setup and hold are repaired in one call, so that the hold cells on the
 # scan links and the sizing for setup see each other.
-repair_design
 repair_timing -setup_margin $route_setup_margin -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion.rpt

@@ -159,9 +159,10 @@ set pin_regions {
 # Straps as layer, width, spacing, pitch and offset in um. The top three
 # layers carry most of the drop, since M9 is thin and the feed points lie
 # 43.2 um apart (run 03): they take half the pitch, and M8 and M9 the widest
-# strap that the rules allow (2 um).
+# strap that the rules allow (2 um). M5 at half the pitch shortens the cell
+# rails' path to the straps, which took the rest of the drop (run 06).
 set power_straps {
-    {M5 0.120 0.072  5.400 0.300}
+    {M5 0.120 0.072  2.700 0.300}
     {M6 0.288 0.096  5.400 0.513}
     {M7 0.544 0.128 10.800 2.000}
     {M8 2.000 1.600 10.800 4.000}
@@ -217,6 +218,7 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 # Setup repair on the global routes keeps some slack in hand for what
 # detailed routing and extraction add.
 set route_setup_margin 45
+set route_slew_margin  20
 
 set signal_layers     M2-M7
 set clock_layers      M4-M7

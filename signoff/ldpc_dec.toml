@@ -6,10 +6,14 @@ include = "signoff/ldpc_dec.limits.toml"
 design  = "design.json"
 patience = 3
 
+# The layout's build folder, so that a second layout can be judged beside it
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/ldpc_dec.v"
-def   = "build/flow/final/ldpc_dec.def"
-gds   = "build/flow/final/ldpc_dec.gds"
+synth = "$flow/synth/ldpc_dec.v"
+def   = "$flow/final/ldpc_dec.def"
+gds   = "$flow/final/ldpc_dec.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
