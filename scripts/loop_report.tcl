@@ -1,0 +1,66 @@
+# ==============================================================================
+# loop_report.tcl : worst ECN and insertion loop paths at SS
+# ==============================================================================
+#
+# openroad -exit scripts/loop_report.tcl > REPORT, with DEF and SPEF set
+
+source flow/settings.tcl
+
+foreach file [concat [cell_libraries slow] $macro_libraries] {
+    read_liberty $file
+}
+read_lef $tech_lef
+foreach file [concat $cell_lefs $macro_lefs] {
+    read_lef $file
+}
+read_def $::env(DEF)
+read_spef $::env(SPEF)
+
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+# ------------------------------------------------------------------------------
+# Loop registers
+# ------------------------------------------------------------------------------
+
+# The bubble pointers of every ECN and the sorted list of every posterior
+# lane close the two one-cycle loops.
+set loops {
+    ecn_bubble       {{u_ecn\.column[01]}}
+    post_insertion   {{u_post_lane\.list\\?\[}}
+}
+
+set block [ord::get_db_block]
+set failed 0
+
+foreach {loop patterns} $loops {
+    set pins {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        foreach pattern $patterns {
+            if {[regexp $pattern $name] && [$inst findITerm D] ne "NULL"} {
+                lappend pins [get_pins "$name/D"]
+                break
+            }
+        }
+    }
+    if {![llength $pins]} {
+        puts "$loop: no loop register found"
+        set failed 1
+        continue
+    }
+
+    set paths [find_timing_paths -to $pins -path_delay max -group_path_count 1]
+    if {![llength $paths]} {
+        puts "$loop: no timed path"
+        set failed 1
+        continue
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    puts [format "%-16s registers %5d  worst setup slack %8.1f ps" $loop [llength $pins] $slack]
+    report_checks -to $pins -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1
+    if {$slack < 0} {
+        set failed 1
+    }
+}
+exit $failed
