@@ -61,3 +61,22 @@ into ``column1`` of merge ECN 7. The worst insertion path runs from
 ``merge_keys`` of posterior lane 9 through the rank compares into the list
 register. The script was seen to fail on a register pattern that matched
 nothing.
+
+4. Verdict
+==========
+
+The run ended as below, with 25 checks passed::
+
+    FAIL  drc          3 of 5 items passed, 3906 s
+            fail rule/M4.S.2: 264 of 'Min. horizontal spacing between M4 : 40nm' at (221.66, 147.13) ...
+            fail rule/M4.W.5: 64 of 'Min. horizontal width of M4 : 44nm' at (221.64, 175.93) ...
+    FAIL  mutants      1 of 2 items passed, 4217 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL ldpc_dec (not signed off): 25 passed; failed: mutants, drc, electrical, record
+
+The DRC markers all lie along the west pin edge of ``u_cmsg_mem.u_ram_5``
+(x = 221.616 um, the upper macro of the easternmost check-message column);
+the other 18 SRAM pin edges, in the same orientation and on the same grids,
+are clean. Their cause was not found in this session. The workload drew
+160.6 mW.
