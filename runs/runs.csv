@@ -14,3 +14,4 @@ run,stage,WNS,TNS,hold,overflow,DRC count,area
 02_first_layout,final,21.3,0,11.1,,0,43036
 03_first_signoff,signoff,-29.0,-1031,,,,
 04_second_signoff,signoff,50.2,0,5.0,,0,
+07_grid_and_slew_fixes,final,42.5,0,5.2,,0,
