@@ -42,8 +42,8 @@ The remaining electrical failure is on the scan-enable tree::
 The flow's repair judged these pins on its own estimate, which read them
 under the limit. The repair on the global routes now keeps 20% of slew in
 hand (commit 251727c), and M5 straps take half the pitch, which the grid
-trials of run 06 showed to lower the drop further. That layout (run 05) was
-built but was not signed off whole in this session.
+trials of run 06 showed to lower the drop further. That layout (run 07)
+was not signed off whole in this session.
 
 3. Loop paths
 =============
