@@ -71,6 +71,7 @@
       "+test=limit",
       "+test=framing",
       "+test=lists",
+      "+test=iterations",
       "+test=registers",
       "+test=reset_core",
       "+test=reset_cfg",

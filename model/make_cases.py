@@ -164,12 +164,22 @@ def case_saturation(out):
     return write_case(out, "saturation", [beats_of(llrs) for llrs in frames], max_iter=2, offset_v=62, offset_c=63)
 
 
+def case_iterations(out):
+    # The seeds of 900 to 939 that converge at 7 dB in the third iteration,
+    # so that the messages of iterations 1 and 2 correct the channel hard
+    # decisions. No codeword in wider scans from 6.75 to 7.5 dB converged
+    # any later.
+    frames = [codeword_frame(seed, 1000 + seed, 7.0) for seed in (903, 904, 915, 928, 938)]
+    return write_case(out, "iterations", [beats_of(llrs) for llrs in frames])
+
+
 def case_reset(out):
     frames = [codeword_frame(500 + k, 1500 + k, 9.0) for k in range(3)]
     return write_case(out, "reset", [beats_of(llrs) for llrs in frames])
 
 
-CASE_MAKERS = [case_workload, case_limit, case_framing, case_lists, case_saturation, case_reset]
+CASE_MAKERS = [case_workload, case_limit, case_framing, case_lists, case_saturation, case_iterations,
+               case_reset]
 
 CONTENTS = {
     "workload":   "codewords from noiseless to 7 dB, one of them not converging",
@@ -179,6 +189,7 @@ CONTENTS = {
                   "(message and V symbols often disjoint), a codeword sensitive "
                   "to the order of U on ties",
     "saturation": "offsets near full scale, so that sums saturate",
+    "iterations": "codewords at 7 dB that converge in the third iteration",
     "reset":      "codewords resent by the reset tests",
 }
 
