@@ -89,7 +89,7 @@ module dec_out (
 
   assign dec_valid = entry_valid[0] & ~reset;
   assign dec_data  = entry_data[0];
-  assign dec_last  = entry_last[0];
+  assign dec_last  = entry_valid[0] & entry_last[0];
 
   // ----------------------------------------------------------------------------
   // Frame
