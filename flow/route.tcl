@@ -24,13 +24,23 @@ report_stage groute_start
 # Repairs move cells, so their nets are routed again at the end.
 global_route -start_incremental
 
-# Four scan-enable pins came out of extraction 18% over the slew limit
-# (run 04), so the repair on the routes keeps a fifth in hand.
+# The margin keeps a fifth of each limit in hand for extraction.
 repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 
 # Setup and hold are repaired in one call, so that the hold cells on the
 # scan links and the sizing for setup see each other.
 repair_timing -setup_margin $route_setup_margin -hold_margin $hold_margin
+
+# Case analysis on the scan enable hides the slew of its whole tree from
+# the repair, and four of its pins missed the limit after extraction (runs
+# 04, 07 and 08). The analysis is lifted while the tree is repaired.
+unset_case_analysis [get_ports $scan_en_port]
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+set_case_analysis 0 [get_ports $scan_en_port]
+
+# The cells that this repair moved and sized cost 2.6 ps of hold at FF
+# (run 09), which a last hold pass takes back.
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion.rpt
 
