@@ -1,0 +1,95 @@
+# ==============================================================================
+# measure.tcl : clock latency and area of the layout at one corner
+# ==============================================================================
+
+source flow/common.tcl
+
+set measure_dir $::env(MEASURE_DIR)
+set corner      $::env(CORNER)
+set spef        $build_dir/final/$design.spef
+if {[info exists ::env(SPEF)]} {
+    set spef $::env(SPEF)
+}
+if {![file exists $spef]} {
+    error "no parasitics in $spef"
+}
+
+read_physical_libraries
+read_libraries [list $corner]
+read_db $build_dir/6_final.odb
+read_spef $spef
+set ::clock_tree_built 1
+read_constraints
+
+# Latency is measured without the on-chip variation derates.
+unset_timing_derate
+
+foreach clock [all_clocks] {
+    if {![get_property $clock is_propagated]} {
+        error "[get_name $clock] is not a propagated clock"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Clock pins
+# ------------------------------------------------------------------------------
+
+# Each register and SRAM clock pin gets the early and late arrival of the
+# rising clock edge. A pin without one, or on a falling edge, is written as
+# none, which fails the measure.
+set rising {}
+foreach pin [all_registers -rise_clock [all_clocks] -clock_pins] {
+    dict set rising [get_full_name $pin] 1
+}
+
+set csv [open $measure_dir/${corner}_pins.csv w]
+puts $csv "clock,kind,pin,early,late"
+foreach pin [all_registers -clock_pins] {
+    set name  [get_full_name $pin]
+    set kind  [expr {[get_property [$pin instance] is_memory] ? "sram" : "register"}]
+    set clock none
+    set early none
+    set late  none
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 1} {
+        set clock [get_name $clocks]
+    }
+    if {$clock ne "none" && [dict exists $rising $name]} {
+        with_output_to_variable text { report_arrival -digits 3 $pin }
+        regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late
+    }
+    puts $csv "$clock,$kind,\"$name\",$early,$late"
+}
+close $csv
+
+# ------------------------------------------------------------------------------
+# Area
+# ------------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set area  [dict create core [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}] \
+    macros 0.0 cells 0.0 fill 0.0]
+set count [dict create macros 0 cells 0 fill 0]
+
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set group macros
+    } elseif {[$master getName] in $fill_cells} {
+        set group fill
+    } else {
+        set group cells
+    }
+    dict set area $group [expr {[dict get $area $group] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    dict incr count $group
+}
+
+set csv [open $measure_dir/${corner}_area.csv w]
+puts $csv "item,instances,area"
+puts $csv [format "core,,%.3f" [dict get $area core]]
+foreach group {macros cells fill} {
+    puts $csv [format "%s,%d,%.3f" $group [dict get $count $group] [dict get $area $group]]
+}
+close $csv
