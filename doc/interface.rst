@@ -70,8 +70,10 @@ while both slots are full, and while the core domain is in reset.
 ------------------
 
 Each input frame gives exactly one output frame of 90 beats, in input
-order. ``dec_last`` is 1 on beat 89 and 0 while ``dec_valid`` is 0.
-``dec_status`` holds the value below on every beat of the frame.
+order. ``dec_last`` is 1 on beat 89 and 0 while ``dec_valid`` is 0, except
+in the first ``clk_core`` cycle after the core reset reaches the logic,
+where it may keep its last value. ``dec_status`` holds the value below on
+every beat of the frame.
 
 =====  ================  ================================================
 bits   field             value
