@@ -10,10 +10,11 @@ NETLIST   := $(SYNTH_DIR)/ldpc_dec.v
 PYTHON    ?= python3
 
 include tools/tools.mk
+include tools/checks.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route finish gds picture early \
-        check-floorplan count-vt clean FORCE
+        check-floorplan check-macro-edges check-macro-edges-bad count-vt clean FORCE
 
 all: finish gds picture
 
@@ -37,7 +38,7 @@ $(STAMP_DIR)/$(1).sum: $(2) FORCE | $(STAMP_DIR)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-$(STAMP_DIR) $(SYNTH_DIR) $(BUILD_DIR)/logs $(BUILD_DIR)/final $(BUILD_DIR)/pictures:
+$(STAMP_DIR) $(SYNTH_DIR) $(BUILD_DIR)/logs $(BUILD_DIR)/final $(BUILD_DIR)/pictures $(BUILD_DIR)/reports:
 	mkdir -p $@
 
 # ------------------------------------------------------------------------------
@@ -143,10 +144,57 @@ count-vt: $(BUILD_DIR)/3_place.def
 	$(PYTHON) scripts/count_vt.py --limit 0.35 $(NETLIST) $<
 
 early: $(BUILD_DIR)/3_place.def
-	signoff run signoff/ldpc_dec.toml --early $<
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --early $<
+
+# The fakeram abstracts break the M4 rules at their own pins, so the
+# project's wiring there is judged alone (signoff/pending).
+check-macro-edges: $(BUILD_DIR)/final/ldpc_dec.gds
+	klayout -zz -rd gds=$< -rd report=$(BUILD_DIR)/reports/macro_edges.txt \
+		-r scripts/check_macro_edges.py
+
+check-macro-edges-bad: | $(BUILD_DIR)/reports
+	klayout -zz -rd out=$(BUILD_DIR)/reports/bad_macro_edge.gds -r tests/layout/bad_macro_edge.py
+	! klayout -zz -rd gds=$(BUILD_DIR)/reports/bad_macro_edge.gds -r scripts/check_macro_edges.py
 
 clean:
 	rm -rf $(BUILD_DIR)/*
+
+include flow/views.mk
+include tests/netlist/netlist.mk
+
+# ------------------------------------------------------------------------------
+# Own checks on the final layout
+# ------------------------------------------------------------------------------
+
+# Each check has a twin that feeds it a bad input and passes only when the
+# check fails on it.
+OWN_CHECKS     := schedule-check floorplan-final check-macro-edges scan-flush reset-x \
+                  measure views-check
+OWN_CHECKS_BAD := schedule-check-bad floorplan-final-bad check-macro-edges-bad \
+                  scan-flush-bad reset-x-bad measure-bad views-check-bad
+
+.PHONY: own-checks own-checks-bad schedule-check schedule-check-bad \
+        floorplan-final floorplan-final-bad
+
+own-checks: $(OWN_CHECKS)
+
+own-checks-bad: $(OWN_CHECKS_BAD)
+
+schedule-check:
+	$(PYTHON) model/bank_schedule.py --check
+
+schedule-check-bad:
+	! $(PYTHON) model/bank_schedule.py --check --plant bank
+	! $(PYTHON) model/bank_schedule.py --check --plant msg
+
+floorplan-final: $(BUILD_DIR)/final/ldpc_dec.def
+	$(PYTHON) scripts/check_floorplan.py --def $< --settings flow/settings.tcl
+
+# One SRAM turned upside down
+floorplan-final-bad: $(BUILD_DIR)/final/ldpc_dec.def | $(BUILD_DIR)/reports
+	sed -E 's/^( *- u_cmsg_mem\.u_ram_0\.u_macro .* \) )N ;/\1S ;/' $< > $(BUILD_DIR)/reports/turned.def
+	! cmp -s $< $(BUILD_DIR)/reports/turned.def
+	! $(PYTHON) scripts/check_floorplan.py --def $(BUILD_DIR)/reports/turned.def --settings flow/settings.tcl
 
 # ------------------------------------------------------------------------------
 # Tests and sign-off
@@ -155,11 +203,12 @@ clean:
 .PHONY: ci test-model test-units function layout-checks equivalence signoff
 
 SIGNOFF_CONFIG := signoff/ldpc_dec.toml
+SIGNOFF_ARGS   := -D flow=$(BUILD_DIR)
 CI_DIR         := build/ci
 
 test-model:
 	$(PYTHON) -m unittest discover -s tests/model
-	$(PYTHON) model/bank_schedule.py --check
+	$(MAKE) schedule-check schedule-check-bad
 
 test-units:
 	tests/units/run.sh
@@ -172,15 +221,24 @@ function:
 # match, no unconstrained endpoint, legal macros, connected supplies, routed
 # nets, no router violation and no negative slack beyond signoff/pending.
 layout-checks: finish
-	$(MAKE) check-floorplan
-	$(PYTHON) scripts/check_floorplan.py --def $(BUILD_DIR)/final/ldpc_dec.def --settings flow/settings.tcl
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def
-	signoff run $(SIGNOFF_CONFIG) -j 4 --only placement,macros,grid,routing,parasitics,sdc,constrained,exceptions,slack --out $(CI_DIR)/layout
+	$(MAKE) check-floorplan floorplan-final floorplan-final-bad
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --early $(BUILD_DIR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j 4 \
+		--only placement,macros,grid,routing,parasitics,sdc,constrained,exceptions,slack \
+		--out $(CI_DIR)/layout
 
 equivalence: finish
 	$(call run_equivalence,$(BUILD_DIR)/final/ldpc_dec.v)
 
 ci: test-model test-units function layout-checks equivalence
 
-signoff: all
-	signoff run $(SIGNOFF_CONFIG) -j 4
+# The whole sign-off run and the own checks both run, whichever fails first,
+# and the target fails if either did. RECORD=--record renews runs/signoff.csv.
+RECORD ?=
+
+signoff: all | $(BUILD_DIR)/reports
+	$(MAKE) views
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j 4 $(RECORD); echo $$? > $(BUILD_DIR)/reports/signoff.status
+	$(MAKE) own-checks own-checks-bad; echo $$? > $(BUILD_DIR)/reports/own_checks.status
+	test "$$(cat $(BUILD_DIR)/reports/signoff.status)" = 0
+	test "$$(cat $(BUILD_DIR)/reports/own_checks.status)" = 0
