@@ -126,12 +126,16 @@ $(BUILD_DIR)/final/ldpc_dec.gds: $(BUILD_DIR)/final/ldpc_dec.def flow/gds.py
 # Pictures and checks
 # ------------------------------------------------------------------------------
 
-PICTURES := $(BUILD_DIR)/pictures/place.png $(BUILD_DIR)/pictures/place_congestion.png
+PICTURES := $(BUILD_DIR)/pictures/place.png $(BUILD_DIR)/pictures/place_congestion.png \
+            $(BUILD_DIR)/pictures/final.png
 
 picture: $(PICTURES)
 
 $(BUILD_DIR)/pictures/place.png: $(BUILD_DIR)/3_place.def flow/picture.tcl | $(BUILD_DIR)/pictures
 	$(call run_picture,$<,$@)
+
+$(BUILD_DIR)/pictures/final.png: $(BUILD_DIR)/final/ldpc_dec.def flow/picture.tcl | $(BUILD_DIR)/pictures
+	ROUTED=1 $(call run_picture,$<,$@)
 
 $(BUILD_DIR)/pictures/place_congestion.png: $(BUILD_DIR)/3_place.def scripts/congestion_map.py | $(BUILD_DIR)/pictures
 	$(PYTHON) scripts/congestion_map.py --def $< --settings flow/settings.tcl \

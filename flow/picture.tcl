@@ -11,15 +11,17 @@ foreach file [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(DEF)
 
-# Placement and macros, without the power grid
-set plain {
-    {{Nets/Power} false}
-    {{Nets/Ground} false}
-    {{Nets/Signal} false}
-    {{Nets/Clock} false}
+# Placement and macros, without the power grid. The routed picture shows
+# the signal and clock wires as well, at half the resolution.
+set hidden {{Nets/Power} {Nets/Ground}}
+set resolution 0.3
+if {[info exists ::env(ROUTED)] && $::env(ROUTED)} {
+    set resolution 0.55
+} else {
+    lappend hidden {Nets/Signal} {Nets/Clock}
 }
 set options {}
-foreach option $plain {
-    lappend options -display_option $option
+foreach group $hidden {
+    lappend options -display_option [list $group false]
 }
-save_image -resolution 0.3 {*}$options $::env(IMAGE)
+save_image -resolution $resolution {*}$options $::env(IMAGE)
