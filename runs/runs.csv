@@ -15,3 +15,6 @@ run,stage,WNS,TNS,hold,overflow,DRC count,area
 03_first_signoff,signoff,-29.0,-1031,,,,
 04_second_signoff,signoff,50.2,0,5.0,,0,
 07_grid_and_slew_fixes,final,42.5,0,5.2,,0,
+08_case_ports,signoff_slack,42.5,0,5.2,,,
+09_scan_enable_lifted,signoff_slack,46.1,0,2.6,,,
+10_frozen_rtl_signoff,signoff,59.6,0,2.0,,0,20809
