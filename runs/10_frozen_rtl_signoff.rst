@@ -54,8 +54,14 @@ That 2 ps rests on the SRAM's typical view. The verdict was::
             fail pending/*: nothing fails under the pending row ldpc_dec:record: remove the row
     SIGNOFF FAIL ldpc_dec (not signed off): 26 passed; failed: record; open: mutants, drc
 
-The record passed once the run wrote it, and its pending row was removed,
-which leaves drc and mutants as the open items. All 310 M4 markers lie at
+The record passed once the run wrote it, and its pending row was removed.
+A second whole run of ``make signoff`` on the same layout then compared
+all 21 figures with the record and ended as::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF OPEN ldpc_dec (not signed off): 27 passed; open: mutants, drc
+
+This leaves drc and mutants as the open items. All 310 M4 markers lie at
 SRAM pin edges, between the fakeram abstracts' own pins and supply strips
 (``signoff/pending``).
 
