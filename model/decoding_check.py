@@ -32,24 +32,25 @@ NOISE_SEED = 8000
 SCALE = 0.7
 MAX_JOBS = 6
 
-FIX = {"signed_difference": True, "edge_on_rows": True}
+BEFORE = {"clipped_difference": True, "partial_on_rows": True}
 
-# label, channel settings, decoder settings, also run with the fix
+# label, channel settings, decoder settings, also run with the arithmetic
+# of before run 12
 VARIANTS = [
-    ("specified",               {},                        {},                                          True),
-    ("MAX_ITER 30",             {},                        {"max_iter": 30},                            True),
-    ("OFFSET_V 8",              {},                        {"offset_v": 8},                             True),
-    ("OFFSET_V 32",             {},                        {"offset_v": 32},                            True),
-    ("OFFSET_C 4",              {},                        {"offset_c": 4},                             True),
-    ("OFFSET_C 16",             {},                        {"offset_c": 16},                            True),
-    ("scale 0.35",              {"scale": 0.35},           {},                                          True),
-    ("scale 1.0",               {"scale": 1.0},            {},                                          True),
-    ("6-bit LLRs",              {"bits": 6},               {"llr_bits": 6},                             True),
-    ("lists 16 and 12",         {},                        {"post_length": 16, "message_length": 12},  True),
-    ("4 bubble rows",           {},                        {"bubble_rows": 4},                          True),
-    ("8 bubble rows",           {},                        {"bubble_rows": 8},                          True),
-    ("signed difference",       {},                        {"signed_difference": True},                 False),
-    ("U_k on the bubble rows",  {},                        {"edge_on_rows": True},                      False),
+    ("specified",                 {},                        {},                                          True),
+    ("MAX_ITER 30",               {},                        {"max_iter": 30},                            True),
+    ("OFFSET_V 8",                {},                        {"offset_v": 8},                             True),
+    ("OFFSET_V 32",               {},                        {"offset_v": 32},                            True),
+    ("OFFSET_C 4",                {},                        {"offset_c": 4},                             True),
+    ("OFFSET_C 16",               {},                        {"offset_c": 16},                            True),
+    ("scale 0.35",                {"scale": 0.35},           {},                                          True),
+    ("scale 1.0",                 {"scale": 1.0},            {},                                          True),
+    ("6-bit LLRs",                {"bits": 6},               {"llr_bits": 6},                             True),
+    ("lists 16 and 12",           {},                        {"post_length": 16, "message_length": 12},  True),
+    ("4 bubble rows",             {},                        {"bubble_rows": 4},                          True),
+    ("8 bubble rows",             {},                        {"bubble_rows": 8},                          True),
+    ("clipped difference",        {},                        {"clipped_difference": True},                False),
+    ("partial list on the rows",  {},                        {"partial_on_rows": True},                   False),
 ]
 
 REFERENCES = [
@@ -63,11 +64,11 @@ BP_ITERATIONS = 50
 MECHANISM_POINT = 6.0
 MECHANISM_FRAMES = 8
 MECHANISM_VARIANTS = [
-    ("specified",               {}),
-    ("signed difference",       {"signed_difference": True}),
-    ("U_k on the bubble rows",  {"edge_on_rows": True}),
-    ("with the fix",            FIX),
-    ("8 bubble rows",           {"bubble_rows": 8}),
+    ("before run 12",             BEFORE),
+    ("partial list on the rows",  {"partial_on_rows": True}),
+    ("clipped difference",        {"clipped_difference": True}),
+    ("specified",                 {}),
+    ("8 bubble rows",             {"bubble_rows": 8}),
 ]
 
 ERROR_ITERATIONS = (1, 2, 3, 10)
@@ -148,12 +149,12 @@ def run(job):
 
 def jobs(frames):
     out = []
-    for row, (label, channel_settings, decoder_settings, with_fix) in enumerate(VARIANTS):
-        for fixed in (False, True) if with_fix else (False,):
-            settings = {**decoder_settings, **(FIX if fixed else {})}
+    for row, (label, channel_settings, decoder_settings, with_before) in enumerate(VARIANTS):
+        for before in (True, False) if with_before else (False,):
+            settings = {**decoder_settings, **(BEFORE if before else {})}
             for ebn0_db in POINTS:
                 for index in range(frames):
-                    out.append(((row, fixed, ebn0_db), "model", (ebn0_db, index, channel_settings, settings)))
+                    out.append(((row, before, ebn0_db), "model", (ebn0_db, index, channel_settings, settings)))
     for row, (label, channel_settings) in enumerate(REFERENCES):
         for ebn0_db in POINTS:
             for index in range(frames):
@@ -198,10 +199,10 @@ def table(results, frames):
     for key, outcome in results:
         counts.setdefault(key, []).append(outcome)
 
-    def cells(row, fixed):
-        if (row, fixed, POINTS[0]) not in counts:
+    def cells(row, before):
+        if (row, before, POINTS[0]) not in counts:
             return ["-"] * len(POINTS)
-        return [str(sum(o["error"] for o in counts[(row, fixed, point)])) for point in POINTS]
+        return [str(sum(o["error"] for o in counts[(row, before, point)])) for point in POINTS]
 
     labels = [label for label, *_ in VARIANTS] + [label for label, _ in REFERENCES]
     width = max(len(label) for label in labels)
@@ -212,12 +213,12 @@ def table(results, frames):
         f"noise seeds {NOISE_SEED} + k, k = 0 to {frames - 1}",
         "",
         rule,
-        " " * width + "  " + "as specified".ljust(6 * len(POINTS) + 2 * (len(POINTS) - 1)) + "  with the fix",
+        " " * width + "  " + "before run 12".ljust(6 * len(POINTS) + 2 * (len(POINTS) - 1)) + "  as specified",
         "variant".ljust(width) + "  " + "  ".join(f"{head:>6}" for head in heads + heads),
         rule,
     ]
     for row, label in enumerate(labels):
-        values = cells(row, False) + cells(row, True)
+        values = cells(row, True) + cells(row, False)
         lines.append(label.ljust(width) + "  " + "  ".join(f"{value:>6}" for value in values))
     lines.append(rule)
 

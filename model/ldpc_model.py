@@ -79,7 +79,11 @@ def intrinsic_list(llrs6):
 # Edge lane, variable-to-check list
 # ------------------------------------------------------------------------------
 
-def _cn_lane(posterior, old_message, h, offset_c, signed=False, length=MSG_LEN):
+def _saturated(keys):
+    return [(min(key >> 6, POST_LLR_MAX) << 6) | (key & 63) for key in keys]
+
+
+def _cn_lane(posterior, old_message, h, offset_c, length=MSG_LEN, clipped=False):
     if old_message is None:
         q = [key >> 6 for key in posterior]
     else:
@@ -90,16 +94,15 @@ def _cn_lane(posterior, old_message, h, offset_c, signed=False, length=MSG_LEN):
         q = []
         for key in posterior:
             difference = (key >> 6) - lookup.get(key & 63, missing)
-            q.append(difference if difference > 0 or signed else 0)
+            q.append(max(difference, 0) if clipped else difference)
 
-    # A signed difference can reach past 255 once the least is taken off,
-    # so q' saturates there.
+    # Both lists are sorted on q - m, up to 381, and saturated at 255 only
+    # afterwards, so that saturated entries keep the order of their q.
     least = min(q)
-    q = [min(value - least, POST_LLR_MAX) for value in q]
-    to_variable = sorted((value << 6) | (key & 63) for value, key in zip(q, posterior))
+    to_variable = sorted(((value - least) << 6) | (key & 63) for value, key in zip(q, posterior))
     row = MUL[h]
-    to_ecn = sorted((value << 6) | row[key & 63] for value, key in zip(q, posterior))
-    return to_variable, to_ecn[:length]
+    to_ecn = sorted(((value - least) << 6) | row[key & 63] for value, key in zip(q, posterior))
+    return _saturated(to_variable), _saturated(to_ecn[:length])
 
 
 def cn_lane(P, R_old, h, first_iter, offset_c):
@@ -148,11 +151,11 @@ def ecn(A, B):
     return _unpack(_ecn(_pack(A), _pack(B)))
 
 
-def _check_network(to_ecn, bubble_rows=2, edge_on_rows=False):
+def _check_network(to_ecn, bubble_rows=2, partial_on_rows=False):
     def chain(partial, edge_list):
-        if edge_on_rows:
-            return _ecn(edge_list, partial, bubble_rows)
-        return _ecn(partial, edge_list, bubble_rows)
+        if partial_on_rows:
+            return _ecn(partial, edge_list, bubble_rows)
+        return _ecn(edge_list, partial, bubble_rows)
 
     forward = [to_ecn[0]]
     for k in range(1, DEGREE - 1):
@@ -272,16 +275,16 @@ def _rows():
 
 
 def decode(frame_llrs, max_iter=10, offset_v=16, offset_c=0, trace=None, *,
-           signed_difference=False, edge_on_rows=False, bubble_rows=2,
+           clipped_difference=False, partial_on_rows=False, bubble_rows=2,
            post_length=POST_LEN, message_length=MSG_LEN, llr_bits=4):
     """Decode 5,760 bit LLRs. trace, when given, is called once for every
     post_lane with (layer count, V, R_new) as internal keys.
 
     The keyword-only options depart from the specified algorithm for
     decoding studies, and their defaults are the specified algorithm.
-    signed_difference keeps negative edge-lane differences until the least
-    is taken off, and edge_on_rows puts U_k on the bubble rows of the
-    forward and backward chains."""
+    clipped_difference sets a negative edge-lane difference to 0, and
+    partial_on_rows puts the partial list on the bubble rows of the forward
+    and backward chains, as the algorithm did before run 12."""
     if len(frame_llrs) != BIT_LLRS:
         raise ValueError(f"{BIT_LLRS} bit LLRs expected")
     _check_parameters(max_iter, offset_v, offset_c)
@@ -318,12 +321,12 @@ def decode(frame_llrs, max_iter=10, offset_v=16, offset_c=0, trace=None, *,
             to_ecn = []
             for j, ((_, h), entries) in enumerate(zip(edges, lists)):
                 v, u = _cn_lane(entries, None if old is None else old[j], h, offset_c,
-                                signed_difference, message_length)
+                                message_length, clipped_difference)
                 to_variable.append(v)
                 to_ecn.append(u)
 
             # check messages
-            merged = _check_network(to_ecn, bubble_rows, edge_on_rows)
+            merged = _check_network(to_ecn, bubble_rows, partial_on_rows)
             new = [_new_message(w, h) for w, (_, h) in zip(merged, edges)]
 
             # posterior writes
