@@ -110,8 +110,8 @@ def write_case(out, name, frames, max_iter=10, offset_v=16, offset_c=0):
 # ------------------------------------------------------------------------------
 
 def case_workload(out):
-    # 716 does not converge, and would stop after 9 layers if a changed hard
-    # decision did not make a layer unclean.
+    # 699 converges after 13 layers, and would stop after 7 if a changed
+    # hard decision did not make a layer unclean.
     frames = [
         codeword_frame(101, 0),
         codeword_frame(102, 1102, 9.0),
@@ -119,8 +119,7 @@ def case_workload(out):
         codeword_frame(104, 1104, 8.0),
         codeword_frame(18, 1018, 7.25),
         codeword_frame(633, 1633, 7.5),
-        codeword_frame(716, 1716, 7.0),
-        codeword_frame(107, 1107, 8.0),
+        codeword_frame(699, 1699, 6.5),
     ]
     return write_case(out, "workload", [beats_of(llrs) for llrs in frames])
 
@@ -148,13 +147,13 @@ def case_lists(out):
     alternating = [7 if (n + n // 6) % 2 == 0 else -8 for n in range(model.BIT_LLRS)]
 
     # The last codeword was picked because sorting U on the symbol before
-    # multiplication, instead of on the product, changes its result.
+    # multiplication, instead of on the product, leaves it undecoded.
     frames = [
         [0] * model.BIT_LLRS,
         [-8] * model.BIT_LLRS,
         alternating,
         disjoint_frame(1),
-        codeword_frame(623, 1623, 7.5),
+        codeword_frame(889, 1889, 6.5),
     ]
     return write_case(out, "lists", [beats_of(llrs) for llrs in frames], max_iter=4)
 
@@ -165,11 +164,10 @@ def case_saturation(out):
 
 
 def case_iterations(out):
-    # The seeds of 900 to 939 that converge at 7 dB in the third iteration,
+    # The seeds of 900 to 999 that converge at 7 dB in the third iteration,
     # so that the messages of iterations 1 and 2 correct the channel hard
-    # decisions. No codeword in wider scans from 6.75 to 7.5 dB converged
-    # any later.
-    frames = [codeword_frame(seed, 1000 + seed, 7.0) for seed in (903, 904, 915, 928, 938)]
+    # decisions.
+    frames = [codeword_frame(seed, 1000 + seed, 7.0) for seed in (940, 942, 955, 965, 976)]
     return write_case(out, "iterations", [beats_of(llrs) for llrs in frames])
 
 
@@ -182,7 +180,7 @@ CASE_MAKERS = [case_workload, case_limit, case_framing, case_lists, case_saturat
                case_reset]
 
 CONTENTS = {
-    "workload":   "codewords from noiseless to 7 dB, one of them not converging",
+    "workload":   "codewords from noiseless to 6.5 dB, one kept from stopping early by changed hard decisions",
     "limit":      "codewords at 5 dB that stop at the iteration limit",
     "framing":    "frames of 200, 400, 1, 2, 359 and 361 beats, then two codewords",
     "lists":      "all-zero LLRs, all -8, alternating 7 and -8, a random word "

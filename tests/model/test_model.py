@@ -96,11 +96,12 @@ def ref_cn_lane(P, R_old, h, first_iter, offset_c):
                 return llr
         return R_old[7][1] + offset_c
 
-    q = [max(llr - r_of(symbol), 0) for symbol, llr in P]
+    # sorted on the signed q, then saturated
+    q = [llr - r_of(symbol) for symbol, llr in P]
     least = min(q)
     V = by_key([(symbol, value - least) for (symbol, _), value in zip(P, q)])
     U = by_key([(slow_mul(h, symbol), value - least) for (symbol, _), value in zip(P, q)])[:8]
-    return V, U
+    return [(symbol, min(llr, 255)) for symbol, llr in V], [(symbol, min(llr, 255)) for symbol, llr in U]
 
 
 def ref_ecn(A, B):
@@ -121,10 +122,10 @@ def ref_ecn(A, B):
 def ref_network(U):
     F = {0: U[0]}
     for k in range(1, 9):
-        F[k] = ref_ecn(F[k - 1], U[k])
+        F[k] = ref_ecn(U[k], F[k - 1])
     B = {9: U[9]}
     for k in range(8, 0, -1):
-        B[k] = ref_ecn(B[k + 1], U[k])
+        B[k] = ref_ecn(U[k], B[k + 1])
     W = [B[1]] + [ref_ecn(F[j - 1], B[j + 1]) for j in range(1, 9)] + [F[8]]
     return W
 
@@ -318,27 +319,55 @@ class EdgeLaneTest(unittest.TestCase):
         V, _ = model.cn_lane(P, R, 1, True, 4)
         self.assertEqual(V, P)
 
-    def test_missing_symbol_and_clamp(self):
+    def test_missing_symbol_and_signed_difference(self):
         P = [(5, 0), (6, 10), (7, 20)] + [(s, 30) for s in range(20, 29)]
         R = [(6, 2), (40, 3), (6, 3), (41, 3), (42, 3), (43, 4), (44, 4), (45, 6)]
         V, _ = model.cn_lane(P, R, 1, False, 4)
         values = dict(V)
 
-        # 5 is missing: 0 - (6 + 4) clamps to 0, which is also the minimum
+        # 5 is missing: q = 0 - (6 + 4) = -10 is the least, and 7 and 20
+        # miss as well
         self.assertEqual(values[5], 0)
+        self.assertEqual(values[7], 20)
+        self.assertEqual(values[20], 30)
 
         # 6 uses the first of its two entries
-        self.assertEqual(values[6], 8)
-        self.assertEqual(values[7], 10)
-        self.assertEqual(values[20], 20)
+        self.assertEqual(values[6], 18)
+
+    def test_clipped_difference_option(self):
+        P = [(5, 0), (6, 10), (7, 20)] + [(s, 30) for s in range(20, 29)]
+        R = [(6, 2), (40, 3), (6, 3), (41, 3), (42, 3), (43, 4), (44, 4), (45, 6)]
+        V, _ = model._cn_lane(model._pack(P), model._pack(R), 1, 4, model.MSG_LEN, clipped=True)
+        values = dict(model._unpack(V))
+        self.assertEqual((values[5], values[6], values[7], values[20]), (0, 8, 10, 20))
+
+    def test_least_need_not_be_p0(self):
+        # P[0] hits an LLR of 0 and P[1] misses at 63 + 63, so q_1 = -116
+        # leads and P[0] ends at 116
+        P = [(0, 0), (1, 10)] + [(s, 200) for s in range(2, 12)]
+        R = [(0, 0)] + [(s, 20) for s in range(2, 8)] + [(40, 63)]
+        V, U = model.cn_lane(P, R, 1, False, 63)
+        self.assertEqual(V[0], (1, 0))
+        self.assertEqual(dict(V)[0], 116)
+        self.assertEqual(U[:2], [(1, 0), (0, 116)])
+
+    def test_saturated_entries_keep_order_of_q(self):
+        # P[0] misses at 63 + 63 = 126, and 2 and 1 hit an LLR of 0, so they
+        # reach 366 and 376 and both end at 255. They keep the order of q,
+        # 2 ahead of 1.
+        P = [(0, 0)] + [(s, 100) for s in range(3, 12)] + [(2, 240), (1, 250)]
+        R = [(1, 0), (2, 0)] + [(40 + k, 63) for k in range(6)]
+        V, U = model.cn_lane(P, R, 1, False, 63)
+        self.assertEqual(V, [(0, 0)] + [(s, 100) for s in range(3, 12)] + [(2, 255), (1, 255)])
+        self.assertEqual(U, [(0, 0)] + [(s, 100) for s in range(3, 10)])
+        self.assertEqual((V, U), ref_cn_lane(P, R, 1, False, 63))
 
     def test_missing_lookup_is_not_saturated_at_63(self):
         # R[7] + OFFSET_C = 126 is used whole
         P = [(0, 0)] + [(s, 200) for s in range(1, 12)]
-        R = [(40, 63)] * 8
+        R = [(0, 0)] + [(40, 63)] * 7
         V, _ = model.cn_lane(P, R, 1, False, 63)
         self.assertEqual(dict(V)[1], 74)
-
 
 
 # ------------------------------------------------------------------------------
@@ -378,6 +407,16 @@ class CheckNodeTest(unittest.TestCase):
         for _ in range(300):
             U = [random_ecn_list(rng, rng.choice((3, 40))) for _ in range(10)]
             self.assertEqual(model.check_network(U), ref_network(U))
+
+    def test_partial_list_on_rows_option(self):
+        rng = random.Random(19)
+        U = [random_ecn_list(rng, 20) for _ in range(10)]
+        F = [U[0]]
+        for k in range(1, 9):
+            F.append(ref_ecn(F[k - 1], U[k]))
+        packed = model._check_network([model._pack(u) for u in U], partial_on_rows=True)
+        self.assertEqual(model._unpack(packed[9]), F[8])
+        self.assertNotEqual(model.check_network(U)[9], F[8])
 
     def test_network_excludes_own_edge(self):
         rng = random.Random(15)
@@ -561,17 +600,19 @@ class DecodeTest(unittest.TestCase):
             self.assertEqual(result["iterations"], max(max_iter, 1))
 
     def test_changed_hard_decision_is_not_clean(self):
-        # every syndrome of layers 5 to 8 is zero, but hard decisions change
-        llrs = make_cases.codeword_frame(716, 1716, 7.0)
+        # every syndrome of layers 4 to 7 is zero, but hard decisions change
+        # in layer 7
+        llrs = make_cases.codeword_frame(692, 1692, 7.0)
         result = model.decode(llrs, 3, 4, 4)
         self.assertFalse(result["converged"])
         self.assertEqual(result["layers"], 12)
+        self.assertEqual(result["per_layer_clean"][3:7], [True, True, True, False])
         hard, converged, layers = ref_decode(llrs, 3, 4, 4)
         self.assertEqual(layers, 12)
         self.assertIsNone(first_difference(result["hard"], hard))
 
     def test_iterations_round_up(self):
-        llrs = make_cases.codeword_frame(18, 1018, 7.25)
+        llrs = make_cases.codeword_frame(699, 1699, 6.5)
         result = model.decode(llrs)
         self.assertTrue(result["converged"])
         self.assertEqual(result["iterations"], (result["layers"] + 3) // 4)

@@ -58,8 +58,16 @@ def message_list(rng, llr_low, llr_high, symbols):
 
 
 def edge_domain(entries, h):
-    """A V list as the edge lane holds it: (h * symbol, LLR), sorted."""
+    """A V list in the edge domain, (h * symbol, LLR), sorted."""
     return tuples(sorted(key(gf64.mul(h, s), l) for s, l in entries))
+
+
+def lane_order(P, R_old, h, offset_c):
+    """V as the edge lane holds it: in the edge domain, in the order of U,
+    which sorts on q before q' saturates."""
+    old = None if R_old is None else keys(R_old)
+    _, lane = model._cn_lane(keys(P), old, h, offset_c, POST_LEN)
+    return tuples(lane)
 
 
 # ------------------------------------------------------------------------------
@@ -194,8 +202,8 @@ def ecn_vectors(slots):
             u = [tuples(x) for x in slot["U"]]
             forward = u[0]
             for k in range(1, 4):
-                pairs.append((forward, u[k]))
-                forward = model.ecn(forward, u[k])
+                pairs.append((u[k], forward))
+                forward = model.ecn(u[k], forward)
 
     words = []
     for a, b in pairs:
@@ -215,8 +223,8 @@ def cn_lane_vectors(slots):
     def add(P, R_old, h, first, offset_c):
         cases.append((P, R_old, h, first, offset_c))
 
-    for n in range(400):
-        kind = n % 8
+    for n in range(450):
+        kind = n % 9
         h = rng.randrange(1, 64)
         offset_c = rng.randrange(64)
         if kind == 0:
@@ -245,6 +253,13 @@ def cn_lane_vectors(slots):
         elif kind == 6:
             P = sorted_list(rng, 12, 0, 255, first_zero=True)
             R_old = None
+        elif kind == 8:
+            # P[0] misses at 63 + 63 and the others hit low LLRs, so that
+            # q - m passes 255 and the saturated entries keep the order of q
+            P = sorted_list(rng, 12, 150, 255, first_zero=True)
+            others = [s for s in range(64) if s not in {s for s, _ in P}]
+            R_old = message_list(rng, 0, 12, [s for s, _ in P[1:]])[:MSG_LEN - 1] + [(rng.choice(others), 63)]
+            offset_c = 63
         else:
             P = sorted_list(rng, 12, 0, 20, first_zero=True)
             R_old = message_list(rng, 0, 63, list(range(64)))
@@ -258,8 +273,8 @@ def cn_lane_vectors(slots):
 
     words = []
     for P, R_old, h, first, offset_c in cases:
-        V, U = model.cn_lane(P, R_old, h, first, offset_c)
-        lane = edge_domain(V, h)
+        _, U = model.cn_lane(P, R_old, h, first, offset_c)
+        lane = lane_order(P, None if first else R_old, h, offset_c)
         if first:
             R_old = [(rng.randrange(64), rng.randrange(64)) for _ in range(MSG_LEN)]
         words.append((int(first) << 12) | (offset_c << 6) | h)
