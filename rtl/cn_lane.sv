@@ -23,8 +23,14 @@ module cn_lane
   output logic [SYM_W-1:0]        v_hard
 );
 
-  typedef logic [POST_LLR_W-1:0]   llr_t;
-  typedef logic [POST_ENTRY_W-1:0] entry_t;
+  localparam int KEY_LLR_W = POST_LLR_W + 1;
+  localparam int KEY_W     = KEY_LLR_W + SYM_W;
+
+  typedef logic [POST_LLR_W-1:0]                 llr_t;
+  typedef logic [POST_ENTRY_W-1:0]               entry_t;
+  typedef logic [KEY_LLR_W-1:0]                  key_llr_t;
+  typedef logic [KEY_W-1:0]                      key_t;
+  typedef logic [MSG_LEN-1:0][MSG_ENTRY_W-1:0]   bank_t;
 
   // ----------------------------------------------------------------------------
   // Old message
@@ -34,7 +40,7 @@ module cn_lane
   // the lookup bank at slot cycle 7. The bank then serves the lookups up to
   // cycle 21, while the next check's entries already arrive from cycle 14.
   logic [MSG_ENTRY_W-1:0] old_history [MSG_LEN-1];
-  logic [MSG_ENTRY_W-1:0] old_bank    [MSG_LEN];
+  bank_t                  old_bank;
 
   always_ff @(posedge clk) begin
     old_history[0] <= old_entry;
@@ -50,15 +56,35 @@ module cn_lane
     end
   end
 
+  // {hit, LLR} of the first bank entry with the symbol
+  function automatic logic [MSG_LLR_W:0] find(input logic [SYM_W-1:0] symbol, input bank_t bank);
+    logic [MSG_LEN-1:0]   match;
+    logic [MSG_LLR_W-1:0] llr;
+    for (int e = 0; e < MSG_LEN; e++) begin
+      match[e] = bank[e][SYM_W-1:0] == symbol;
+    end
+    llr = '0;
+    for (int e = 0; e < MSG_LEN; e++) begin
+      if (match[e] && (match & MSG_LEN'((1 << e) - 1)) == '0) begin
+        llr = llr | bank[e][MSG_ENTRY_W-1:SYM_W];
+      end
+    end
+    return {|match, llr};
+  endfunction
+
   // ----------------------------------------------------------------------------
   // Posterior list
   // ----------------------------------------------------------------------------
 
+  // P[0] is looked up while its list is registered, between slot cycles 8
+  // and 10, because the lookup port is busy with P[1] at cycle 11.
   logic [POST_LIST_W-1:0] post;
+  logic [MSG_LLR_W:0]     head_found;
   entry_t                 post_entry [POST_LEN];
 
   always_ff @(posedge clk_post) begin
-    post <= post_list;
+    post       <= post_list;
+    head_found <= find(post_list[SYM_W-1:0], old_bank);
   end
 
   always_comb begin
@@ -68,21 +94,36 @@ module cn_lane
   end
 
   // ----------------------------------------------------------------------------
-  // Subtraction
+  // Difference keys
   // ----------------------------------------------------------------------------
 
-  // P[0] has an LLR of 0, so its q is 0 whatever the message holds, and the
-  // least q is always 0. It is inserted at slot cycle 11 without a lookup,
-  // while P[1] to P[11] are looked up at cycles 11 to 21.
-  entry_t                   target;
-  logic [MSG_LEN-1:0]       match;
-  logic [MSG_LEN-1:0]       leading_match;
-  logic [MSG_LLR_W-1:0]     match_llr;
-  logic [MSG_LLR_W:0]       old_llr;
-  logic [MSG_LLR_W:0]       missing_llr;
-  llr_t                     q;
-  entry_t                   candidate;
-  logic                     candidate_valid;
+  // The list is sorted on k = P.LLR + 127 - R(symbol), which is q + 127,
+  // from 1 to 382. 127 - R is the complement of the 7-bit R, so no
+  // subtractor is needed. In the first iteration R is 0 for every symbol.
+  logic [MSG_LLR_W:0] missing_llr;
+
+  assign missing_llr = {1'b0, old_bank[MSG_LEN-1][MSG_ENTRY_W-1:SYM_W]} + {1'b0, offset_c};
+
+  function automatic key_t difference_key(input entry_t entry, input logic [MSG_LLR_W:0] found,
+                                          input logic first, input logic [MSG_LLR_W:0] missing,
+                                          input logic [SYM_W-1:0] h);
+    logic [MSG_LLR_W:0] old_llr;
+    logic [MSG_LLR_W:0] bias;
+    if (first) begin
+      old_llr = '0;
+    end else if (found[MSG_LLR_W]) begin
+      old_llr = {1'b0, found[MSG_LLR_W-1:0]};
+    end else begin
+      old_llr = missing;
+    end
+    bias = ~old_llr;
+    return {key_llr_t'(entry[POST_ENTRY_W-1:SYM_W]) + key_llr_t'(bias), gf_mul(h, entry[SYM_W-1:0])};
+  endfunction
+
+  entry_t target;
+  key_t   head_key;
+  key_t   candidate;
+  logic   candidate_valid;
 
   always_comb begin
     target = '0;
@@ -91,24 +132,10 @@ module cn_lane
     end
   end
 
-  always_comb begin
-    match_llr = '0;
-    for (int e = 0; e < MSG_LEN; e++) begin
-      match[e] = old_bank[e][SYM_W-1:0] == target[SYM_W-1:0];
-    end
-    for (int e = 0; e < MSG_LEN; e++) begin
-      leading_match[e] = match[e] && ((match & MSG_LEN'((1 << e) - 1)) == '0);
-      match_llr      = match_llr | (leading_match[e] ? old_bank[e][MSG_ENTRY_W-1:SYM_W] : '0);
-    end
-  end
-
-  assign missing_llr = {1'b0, old_bank[MSG_LEN-1][MSG_ENTRY_W-1:SYM_W]} + {1'b0, offset_c};
-  assign old_llr     = first_iter ? '0 : ((|match) ? {1'b0, match_llr} : missing_llr);
-  assign q           = (target[POST_ENTRY_W-1:SYM_W] > llr_t'(old_llr)) ?
-                       target[POST_ENTRY_W-1:SYM_W] - llr_t'(old_llr) : '0;
+  assign head_key = difference_key(post_entry[0], head_found, first_iter, missing_llr, coef);
 
   always_ff @(posedge clk) begin
-    candidate <= {q, gf_mul(coef, target[SYM_W-1:0])};
+    candidate <= difference_key(target, find(target[SYM_W-1:0], old_bank), first_iter, missing_llr, coef);
     if (reset) begin
       candidate_valid <= 1'b0;
     end else begin
@@ -120,35 +147,39 @@ module cn_lane
   // Sorted list
   // ----------------------------------------------------------------------------
 
-  // One list serves both outputs: sorted by (q, h * symbol), its first eight
+  // One list serves both outputs: sorted by (k, h * symbol), its first eight
   // entries are U, and all twelve in the edge domain are V for the posterior
-  // lane, whose update does not depend on the order of V.
-  logic [POST_LEN-1:0][POST_ENTRY_W-1:0] list;
-  logic [POST_LEN-1:0]                   list_valid;
-  logic [POST_LEN-1:0][POST_ENTRY_W-1:0] list_next;
-  logic [POST_LEN-1:0]                   list_next_valid;
-  entry_t                                insert_key;
-
-  assign insert_key = insert_first ? {llr_t'(0), gf_mul(coef, post_entry[0][SYM_W-1:0])} : candidate;
+  // lane, whose update does not depend on the order of V. P[0] starts the
+  // list at cycle 11 past the insertion network, which then only takes the
+  // candidate register.
+  logic [POST_LEN-1:0][KEY_W-1:0] list;
+  logic [POST_LEN-1:0]            list_valid;
+  logic [POST_LEN-1:0][KEY_W-1:0] list_next;
+  logic [POST_LEN-1:0]            list_next_valid;
 
   list_insert #(
     .LENGTH (POST_LEN),
     .PORTS  (1),
-    .KEY_W  (POST_ENTRY_W)
+    .KEY_W  (KEY_W)
   ) u_list_insert (
     .list       (list),
     .list_valid (list_valid),
-    .clear      (insert_first),
-    .keys       (insert_key),
-    .keys_valid (insert_first || candidate_valid),
+    .clear      (1'b0),
+    .keys       (candidate),
+    .keys_valid (candidate_valid),
     .next_list  (list_next),
     .next_valid (list_next_valid)
   );
 
   always_ff @(posedge clk) begin
     list <= list_next;
+    if (insert_first) begin
+      list[0] <= head_key;
+    end
     if (reset) begin
       list_valid <= '0;
+    end else if (insert_first) begin
+      list_valid <= POST_LEN'(1);
     end else begin
       list_valid <= list_next_valid;
     end
@@ -160,14 +191,26 @@ module cn_lane
 
   // The finished list is taken from the insertion result at slot cycle 22,
   // so that U[0] leaves at cycle 23 and the list is free for the next check.
+  // q' = k - k[0] is formed behind the waiting register, saturated at 255.
+  logic [POST_LEN-1:0][KEY_W-1:0] wait_list;
+  key_llr_t                       difference [POST_LEN];
+
   always_ff @(posedge clk_wait) begin
-    v_list <= list_next;
-    v_hard <= post_entry[0][SYM_W-1:0];
+    wait_list <= list_next;
+    v_hard    <= post_entry[0][SYM_W-1:0];
+  end
+
+  always_comb begin
+    for (int i = 0; i < POST_LEN; i++) begin
+      difference[i] = wait_list[i][KEY_W-1:SYM_W] - wait_list[0][KEY_W-1:SYM_W];
+      v_list[POST_ENTRY_W*i +: POST_ENTRY_W] =
+        {difference[i][POST_LLR_W] ? llr_t'('1) : difference[i][POST_LLR_W-1:0], wait_list[i][SYM_W-1:0]};
+    end
   end
 
   always_ff @(posedge clk) begin
     if (u_select[0]) begin
-      u_entry <= list_next[0];
+      u_entry <= {llr_t'(0), list_next[0][SYM_W-1:0]};
     end else begin
       for (int k = 1; k < MSG_LEN; k++) begin
         if (u_select[k]) begin

@@ -165,9 +165,13 @@ module cnu
   // ----------------------------------------------------------------------------
 
   // Forward ECN k and backward ECN k start 2 cycles apart for each step of
-  // their chains. Every U list leaves its lane at cycle 23, so the second
-  // inputs of the chains and both inputs of the merge ECNs are delayed to
-  // the cycle where their ECN starts. All last outputs meet at cycle 39.
+  // their chains. Every U list leaves its lane at cycle 23, so the U inputs
+  // of the chains and both inputs of the merge ECNs are delayed to the cycle
+  // where their ECN starts. All last outputs meet at cycle 39.
+  //
+  // In the chains U_k takes the two bubble rows and the partial list the
+  // columns, so that every entry of the partial list can reach the output.
+  // The other order drops all but two partial sums at each step.
   logic [DEGREE-2:0][POST_ENTRY_W-1:0] forward;
   logic [DEGREE-1:1][POST_ENTRY_W-1:0] backward;
   logic [DEGREE-1:0][POST_ENTRY_W-1:0] merged;
@@ -191,8 +195,8 @@ module cnu
       .clk       (clk),
       .reset     (reset),
       .start     (at_cycle[NETWORK + ECN_DELAY * (k - 1)]),
-      .a_entry   (forward[k-1]),
-      .b_entry   (late_u),
+      .a_entry   (late_u),
+      .b_entry   (forward[k-1]),
       .out_start (),
       .c_entry   (forward[k])
     );
@@ -214,8 +218,8 @@ module cnu
       .clk       (clk),
       .reset     (reset),
       .start     (at_cycle[NETWORK + ECN_DELAY * (DEGREE - 2 - k)]),
-      .a_entry   (backward[k+1]),
-      .b_entry   (late_u),
+      .a_entry   (late_u),
+      .b_entry   (backward[k+1]),
       .out_start (),
       .c_entry   (backward[k])
     );

@@ -187,13 +187,152 @@ and reports convergence::
 
 An earlier run of the script gave the same tables.
 
-7. Not run
+7. Fix carried
+==============
+
+The specification now keeps the difference of the edge lane signed
+(section 3.4) and gives U_k as the first argument of the chain ECNs
+(section 3.6). The model's defaults follow it, and the arithmetic of
+sections 1 to 6 is reached through the options ``clipped_difference`` and
+``partial_on_rows`` of ``decode``. The edge lane now orders its lists on q
+before q' saturates at 255, as the RTL does, where the option of the first
+run saturated first. ``decoding_check.py`` was changed to give the
+arithmetic before this run in its left half and the specified one in its
+right half, and ``python3 model/decoding_check.py`` ran again in 5 minutes
+41 seconds on six processes. "clipped difference" and "partial list on
+the rows" each take back one part of the fix. The table below gives the
+frame errors out of 32.
+
+========================  ======  ======  ======  ======  ======  ======
+variant                   before run 12           as specified
+------------------------  ----------------------  ----------------------
+Eb/N0                     4 dB    5 dB    6 dB    4 dB    5 dB    6 dB
+========================  ======  ======  ======  ======  ======  ======
+specified                 32      32      32      30      6       1
+MAX_ITER 30               32      32      32      29      1       0
+OFFSET_V 8                32      32      32      29      5       0
+OFFSET_V 32               32      32      32      30      8       1
+OFFSET_C 4                32      32      32      32      32      29
+OFFSET_C 16               32      32      32      32      32      32
+scale 0.35                32      32      32      32      11      1
+scale 1.0                 32      32      32      30      4       0
+6-bit LLRs                32      32      32      31      6       0
+lists 16 and 12           32      32      32      32      30      9
+4 bubble rows             32      31      4       2       1       0
+8 bubble rows             32      1       0       2       1       0
+clipped difference                                32      32      17
+partial list on the rows                          32      32      31
+BP, float LLRs                                    0       0       0
+BP, 4-bit LLRs                                    0       0       0
+========================  ======  ======  ======  ======  ======  ======
+
+Every figure equals the one of section 3 with the fix, so the order of
+the saturated entries changed no frame. The script again reported::
+
+    decodes 2688, converged words failing H 0, converged to another codeword 0
+
+The traced lists of section 4 came out the same for the first four
+variants. The row of 8 bubble rows now runs on the specified arithmetic,
+which gives the table below.
+
+========================  ======  ======  ======  ======  =====  =====  =====  =====
+variant                   tie 1   miss 1  tie 2   miss 2  1 it   2 it   3 it   10 it
+========================  ======  ======  ======  ======  =====  =====  =====  =====
+before run 12             1.8%    5.4%    5.2%    15.5%   49     422    3108   6796
+partial list on the rows  1.8%    5.4%    0.4%    10.6%   49     235    2384   1074
+clipped difference        1.7%    2.9%    1.1%    1.6%    11     11     113    1970
+specified                 1.7%    2.9%    0.1%    0.2%    11     0      0      0
+8 bubble rows             1.6%    0.9%    0.1%    0.0%    1      0      0      0
+========================  ======  ======  ======  ======  =====  =====  =====  =====
+
+The RTL now carries both parts. The edge lane sorts its twelve entries on
+the 15-bit key {k, h * symbol} with k = P[i].LLR + 127 - R(P[i].symbol),
+where 127 - R is the complement of the 7-bit R. P[0] is looked up by a
+second comparator bank while its list is registered at slot cycle 8, 9 or
+10, and its key enters the list at cycle 11 beside the insertion network.
+The list is kept unsaturated in the waiting register, and q' = k - k[0],
+saturated at 255, is formed behind it, so that U[0] still leaves at cycle
+23. In the check-node unit the U input and the partial list of every
+forward and backward ECN were exchanged. No slot cycle moved, and the
+workload run gives::
+
+    FIGURE iteration_cycles 2874
+    FIGURE posterior_loop_cycles 54
+
+The checks made on the fix are given below.
+
+=====================  ====================================================
+check                  result
+=====================  ====================================================
+model tests            55 tests of ``tests/model/test_model.py`` pass
+unit benches           pass: ECN 1,320 lists, edge lane 2,250 cases,
+                       posterior lane 2,340 cases, check-node unit 352
+                       slots
+RTL before the fix     edge lane on the new vectors 16,493 errors, unit
+                       with the old operand order 59,375 errors
+bench                  every run of ``tests/bench/run.sh`` passes, 31.6 to
+                       37.6 s in five runs
+sign-off bench         ``--only design,bench,coverage``: all pass, lines
+                       99.8%, branches 98.5%
+=====================  ====================================================
+
+The edge-lane vectors gained 50 cases in which P[0] misses at 63 + 63 and
+the other entries pass 255, and 66 of the 2,250 vectors now hold saturated
+entries out of their (255, h * symbol) order. The new cases of the bench
+follow from the new arithmetic. The iterations case takes the seeds of 900
+to 999 that converge at 7 dB in the third iteration (940, 942, 955, 965
+and 976). The workload case drops codewords 716 and 107 for 699 at 6.5 dB,
+which converges after 13 layers but would stop after 7 without the rule
+that a changed hard decision makes a layer unclean. The lists case takes
+codeword 889 at 6.5 dB for 623, because 623 no longer depends on the order
+of U on ties, while 889 fails when U is sorted on the symbol before
+multiplication.
+
+8. Layout
+=========
+
+One layout of the fixed RTL was built with ``make all BUILD_DIR=build/flow
+THREADS=8`` in 4 minutes 18 seconds. The table below sets its flow reports
+beside those of run 10. Slack is the flow's, at SS for setup and FF for
+hold.
+
+=====================  =================  =================
+figure                 run 10             fixed RTL
+=====================  =================  =================
+cells, synthesis       102,216            106,827
+registers              24,921             25,321
+cell area, synthesis   37,701 um2         38,334 um2
+core                   276.48 x 222.48    278.64 x 224.64
+die area               63,686 um2         64,786 um2
+utilization, final     72%                71%
+setup slack, SS        +59.98 ps          +54.27 ps
+hold slack, FF         +4.58 ps           +10.16 ps
+router violations      0                  0
+=====================  =================  =================
+
+The worst setup paths of ``clk_core`` are in the changed logic::
+
+    g_forward[8].u_delay.g_stages.stage[13][7] -> g_forward[8].u_ecn.c_entry[9]   54.3
+    g_cn_lane[8].u_cn_lane.candidate[0] -> g_cn_lane[8].u_cn_lane.list[57]     60.3
+
+The first runs from the delay line of U_8, now on the bubble rows, through
+the adder of row 1 and the bubble compare. The second is the insertion of
+the 15-bit key. A synthesis of the edge lane alone gave 374.5 um2 before
+the fix and 443.1 um2 after it, of which the eleven subtractors of q'
+take 36 um2 and the lookup of P[0] 14 um2.
+
+The floorplan script sizes the core from the synthesized area at 66%, so
+the outline grew by 2.16 um each way and the die passed the goal of
+63,686 um2 frozen with the RTL. The same cells would start at 66.6% on the
+frozen core. This is left open.
+
+9. Not run
 ==========
 
-The fix was not made in the RTL, and its cycle and timing effect in the
-edge lane (the extra lookup and the wider key) was not evaluated. The
-four-row loop figure is derived, not simulated. The points below 4 dB, the
-frame error rate below 1 in 32 and the figures of section 6 of the
-specification at 7 and 8 dB were not run with these frames. No other
-message offset than OFFSET_C, and no ECN that merges equal symbols, was
-tried.
+The layout of section 8 was judged on the flow's reports only. The whole
+sign-off (its extraction and timing, electrical rules, IR drop, DRC,
+equivalence, mutants and goals) was not run on it. The four-row loop
+figure is derived, not simulated. The points below 4 dB, the frame error
+rate below 1 in 32 and the figures of section 6 of the specification at
+7 and 8 dB were not run with these frames. No other message offset than
+OFFSET_C, and no ECN that merges equal symbols, was tried.
