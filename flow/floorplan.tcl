@@ -45,15 +45,19 @@ foreach inst [$block getInsts] {
 }
 
 # Taps stand every tap distance in each row, with an end cap at both ends.
-set tap_master [$db findMaster $tap_cell]
-set core_area  [expr {($cell_area + $scan_area + $macro_area) / $core_utilization}]
-for {set pass 0} {$pass < 2} {incr pass} {
-    set core_width  [snap_up [expr {sqrt($core_area * $core_aspect)}] $macro_x_grid]
-    set core_height [snap_up [expr {$core_area / $core_width}] $macro_y_grid]
-    set rows        [expr {int($core_height / $row_height)}]
-    set taps        [expr {$rows * (int($core_width / $tap_distance) + 2)}]
-    set tap_area    [expr {$taps * [master_area $tap_master]}]
-    set core_area   [expr {($cell_area + $scan_area + $macro_area + $tap_area) / $core_utilization}]
+foreach {value grid} [list $core_width $macro_x_grid $core_height $macro_y_grid] {
+    if {abs($value / $grid - round($value / $grid)) > 1e-6} {
+        error "core side $value um is off the $grid um macro grid"
+    }
+}
+set tap_master       [$db findMaster $tap_cell]
+set rows             [expr {int($core_height / $row_height)}]
+set taps             [expr {$rows * (int($core_width / $tap_distance) + 2)}]
+set tap_area         [expr {$taps * [master_area $tap_master]}]
+set core_utilization [expr {($cell_area + $scan_area + $macro_area + $tap_area) / ($core_width * $core_height)}]
+if {$core_utilization > $core_utilization_max} {
+    error [format "starting utilization %.3f is over the ceiling %.3f of the frozen core" \
+        $core_utilization $core_utilization_max]
 }
 
 set die_width  [expr {$core_width + 2 * $core_margin}]

@@ -103,10 +103,14 @@ set synthesis_effort medium
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Cells with their scan flops, taps and macros take this share of the core.
-set core_utilization 0.66
-set core_aspect      1.25
-set core_margin      2.16
+# The outline is frozen with the RTL (specification, section 5.1): the core
+# is 276.48 by 222.48 um inside 2.16 um margins. The floorplan reports the
+# share of it that cells with their scan flops, taps and macros take, and
+# stops above the ceiling, which leaves room for the tree and the repairs.
+set core_width           276.48
+set core_height          222.48
+set core_margin          2.16
+set core_utilization_max 0.70
 
 set site          asap7sc7p5t
 set row_height    0.270
