@@ -127,7 +127,7 @@ $(BUILD_DIR)/final/ldpc_dec.gds: $(BUILD_DIR)/final/ldpc_dec.def flow/gds.py
 # ------------------------------------------------------------------------------
 
 PICTURES := $(BUILD_DIR)/pictures/place.png $(BUILD_DIR)/pictures/place_congestion.png \
-            $(BUILD_DIR)/pictures/final.png
+            $(BUILD_DIR)/pictures/final.png $(BUILD_DIR)/pictures/floorplan.png
 
 picture: $(PICTURES)
 
@@ -136,6 +136,11 @@ $(BUILD_DIR)/pictures/place.png: $(BUILD_DIR)/3_place.def flow/picture.tcl | $(B
 
 $(BUILD_DIR)/pictures/final.png: $(BUILD_DIR)/final/ldpc_dec.def flow/picture.tcl | $(BUILD_DIR)/pictures
 	ROUTED=1 $(call run_picture,$<,$@)
+
+# Macros, cells and pin sides of the final layout, as in the README
+$(BUILD_DIR)/pictures/floorplan.png: $(BUILD_DIR)/final/ldpc_dec.def scripts/floorplan_picture.py $(SETTINGS) \
+		| $(BUILD_DIR)/pictures
+	klayout -zz -rd def=$< -rd settings=flow/settings.tcl -rd out=$@ -r scripts/floorplan_picture.py
 
 $(BUILD_DIR)/pictures/place_congestion.png: $(BUILD_DIR)/3_place.def scripts/congestion_map.py | $(BUILD_DIR)/pictures
 	$(PYTHON) scripts/congestion_map.py --def $< --settings flow/settings.tcl \
@@ -209,6 +214,8 @@ floorplan-final-bad: $(BUILD_DIR)/final/ldpc_dec.def | $(BUILD_DIR)/reports
 SIGNOFF_CONFIG := signoff/ldpc_dec.toml
 SIGNOFF_ARGS   := -D flow=$(BUILD_DIR)
 CI_DIR         := build/ci
+FUNCTION_CORES := 6
+CI_JOBS        := 4
 
 test-model:
 	$(PYTHON) -m unittest discover -s tests/model
@@ -219,7 +226,8 @@ test-units:
 	tests/units/run_cfg.sh
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) -j $(FUNCTION_CORES) --only lock,design,bench,coverage,mutants \
+		--out $(CI_DIR)/function
 
 # The routed layout is held to the checks that CI owes it: constraints that
 # match, no unconstrained endpoint, legal macros, connected supplies, routed
@@ -234,7 +242,9 @@ layout-checks: finish
 equivalence: finish
 	$(call run_equivalence,$(BUILD_DIR)/final/ldpc_dec.v)
 
-ci: test-model test-units function layout-checks equivalence
+# The function checks run beside the layout, on six cores against its eight.
+ci:
+	$(MAKE) -j $(CI_JOBS) test-model test-units function layout-checks equivalence
 
 # The whole sign-off run and the own checks both run, whichever fails first,
 # and the target fails if either did. RECORD=--record renews runs/signoff.csv.
