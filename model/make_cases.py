@@ -50,6 +50,13 @@ def disjoint_frame(seed):
     return [rng.choice((-8, -7, -6, 5, 6, 7)) for _ in range(model.BIT_LLRS)]
 
 
+def erased_frame(codeword_seed, fraction, seed):
+    """Noiseless codeword with a share of its bit LLRs set to 0."""
+    rng = random.Random(seed)
+    llrs = codeword_frame(codeword_seed, None)
+    return [0 if rng.random() < fraction else llr for llr in llrs]
+
+
 def disjoint_events(llrs, max_iter, offset_v, offset_c):
     """Posterior updates in which the eight message symbols are distinct and
     none is in V."""
@@ -146,14 +153,17 @@ def case_framing(out):
 def case_lists(out):
     alternating = [7 if (n + n // 6) % 2 == 0 else -8 for n in range(model.BIT_LLRS)]
 
-    # The last codeword was picked because sorting U on the symbol before
-    # multiplication, instead of on the product, leaves it undecoded.
+    # The fifth codeword was picked because sorting U on the symbol before
+    # multiplication, instead of on the product, leaves it undecoded. The
+    # erased codeword settles on hard decisions that stop changing while
+    # checks still fail, so it must run to the limit unconverged.
     frames = [
         [0] * model.BIT_LLRS,
         [-8] * model.BIT_LLRS,
         alternating,
         disjoint_frame(1),
         codeword_frame(889, 1889, 6.5),
+        erased_frame(1, 0.3, 78),
     ]
     return write_case(out, "lists", [beats_of(llrs) for llrs in frames], max_iter=4)
 
@@ -185,7 +195,8 @@ CONTENTS = {
     "framing":    "frames of 200, 400, 1, 2, 359 and 361 beats, then two codewords",
     "lists":      "all-zero LLRs, all -8, alternating 7 and -8, a random word "
                   "(message and V symbols often disjoint), a codeword sensitive "
-                  "to the order of U on ties",
+                  "to the order of U on ties, a codeword with 30% of its bit LLRs "
+                  "erased, whose hard decisions settle with checks failing",
     "saturation": "offsets near full scale, so that sums saturate",
     "iterations": "codewords at 7 dB that converge in the third iteration",
     "reset":      "codewords resent by the reset tests",

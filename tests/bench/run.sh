@@ -16,7 +16,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
-all_runs=(workload limit framing lists registers reset_core reset_cfg reset_both scan_reset)
+all_runs=(workload limit framing lists iterations registers reset_core reset_cfg reset_both scan_reset)
 period_ns=0.833333
 build=build/bench
 rebuild=1
