@@ -178,12 +178,12 @@ include tests/netlist/netlist.mk
 # Each check has a twin that feeds it a bad input and passes only when the
 # check fails on it.
 OWN_CHECKS     := schedule-check floorplan-final check-macro-edges scan-flush reset-x \
-                  measure views-check
+                  measure views-check activity-check
 OWN_CHECKS_BAD := schedule-check-bad floorplan-final-bad check-macro-edges-bad \
-                  scan-flush-bad reset-x-bad measure-bad views-check-bad
+                  scan-flush-bad reset-x-bad measure-bad views-check-bad activity-check-bad
 
 .PHONY: own-checks own-checks-bad schedule-check schedule-check-bad \
-        floorplan-final floorplan-final-bad
+        floorplan-final floorplan-final-bad activity-check activity-check-bad
 
 own-checks: $(OWN_CHECKS)
 
@@ -204,6 +204,22 @@ floorplan-final-bad: $(BUILD_DIR)/final/ldpc_dec.def | $(BUILD_DIR)/reports
 	sed -E 's/^( *- u_cmsg_mem\.u_ram_0\.u_macro .* \) )N ;/\1S ;/' $< > $(BUILD_DIR)/reports/turned.def
 	! cmp -s $< $(BUILD_DIR)/reports/turned.def
 	! $(PYTHON) scripts/check_floorplan.py --def $(BUILD_DIR)/reports/turned.def --settings flow/settings.tcl
+
+# SRAM selects and clock gates of the RTL
+ACTIVITY_BUILD := build/activity
+
+activity-check:
+	BUILD=$(ACTIVITY_BUILD) tests/activity/run.sh
+
+# A message-store gate held open at rest, and one extra read of a message macro
+activity-check-bad:
+	! BUILD=$(ACTIVITY_BUILD) tests/activity/run.sh -p gate framing
+	grep -q '^plant: u_gate_cmsg' $(ACTIVITY_BUILD)/plant_gate/framing.log
+	grep -q 'FAIL.*u_gate_cmsg passed the edge of core cycle [0-9]* with its unit idle' \
+		$(ACTIVITY_BUILD)/plant_gate/framing.log
+	! BUILD=$(ACTIVITY_BUILD) tests/activity/run.sh -p select framing
+	grep -q '^plant: u_cmsg_mem.u_ram_3' $(ACTIVITY_BUILD)/plant_select/framing.log
+	grep -q 'FAIL.*codeword 1: u_cmsg_mem.u_ram_3 has [0-9]* reads' $(ACTIVITY_BUILD)/plant_select/framing.log
 
 # ------------------------------------------------------------------------------
 # Tests and sign-off
@@ -242,9 +258,10 @@ layout-checks: finish
 equivalence: finish
 	$(call run_equivalence,$(BUILD_DIR)/final/ldpc_dec.v)
 
-# The function checks run beside the layout, on six cores against its eight.
+# The function checks run beside the layout, on six cores against its eight,
+# and the activity check builds on three.
 ci:
-	$(MAKE) -j $(CI_JOBS) test-model test-units function layout-checks equivalence
+	$(MAKE) -j $(CI_JOBS) test-model test-units function layout-checks equivalence activity-check
 
 # The whole sign-off run and the own checks both run, whichever fails first,
 # and the target fails if either did. RECORD=--record renews runs/signoff.csv.
