@@ -178,12 +178,14 @@ include tests/netlist/netlist.mk
 # Each check has a twin that feeds it a bad input and passes only when the
 # check fails on it.
 OWN_CHECKS     := schedule-check floorplan-final check-macro-edges scan-flush reset-x \
-                  measure views-check activity-check
+                  measure views-check activity-check activity-survivors
 OWN_CHECKS_BAD := schedule-check-bad floorplan-final-bad check-macro-edges-bad \
-                  scan-flush-bad reset-x-bad measure-bad views-check-bad activity-check-bad
+                  scan-flush-bad reset-x-bad measure-bad views-check-bad activity-check-bad \
+                  activity-survivors-bad
 
 .PHONY: own-checks own-checks-bad schedule-check schedule-check-bad \
-        floorplan-final floorplan-final-bad activity-check activity-check-bad
+        floorplan-final floorplan-final-bad activity-check activity-check-bad \
+        activity-survivors activity-survivors-bad
 
 own-checks: $(OWN_CHECKS)
 
@@ -220,6 +222,14 @@ activity-check-bad:
 	! BUILD=$(ACTIVITY_BUILD) tests/activity/run.sh -p select framing
 	grep -q '^plant: u_cmsg_mem.u_ram_3' $(ACTIVITY_BUILD)/plant_select/framing.log
 	grep -q 'FAIL.*codeword 1: u_cmsg_mem.u_ram_3 has [0-9]* reads' $(ACTIVITY_BUILD)/plant_select/framing.log
+
+# The power-only mutant survivors of the sign-off's draw, applied by hand
+activity-survivors:
+	BUILD=$(ACTIVITY_BUILD)/survivors tests/activity/survivors.sh
+
+# A behaviour-free change must go uncaught
+activity-survivors-bad:
+	! BUILD=$(ACTIVITY_BUILD)/survivors tests/activity/survivors.sh blank
 
 # ------------------------------------------------------------------------------
 # Tests and sign-off
