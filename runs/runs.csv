@@ -33,3 +33,9 @@ run,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,groute_edges_over_adjusted,route
 10_frozen_rtl_signoff,groute,58.7,0,15.0,1484,,,43993
 10_frozen_rtl_signoff,final,60.0,0,4.6,1484,0,,43993
 10_frozen_rtl_signoff,signoff,59.6,0,2.0,1484,0,310,43993
+13_signed_edge_lane,place,64.2,0,-14.1,,,,42399
+13_signed_edge_lane,place_groute,-48.5,-138,-13.7,1163,,,42399
+13_signed_edge_lane,cts,9.0,0,15.0,,,,43592
+13_signed_edge_lane,groute,58.2,0,15.0,1362,,,44463
+13_signed_edge_lane,final,47.0,0,13.3,1362,0,,44463
+13_signed_edge_lane,signoff,58.6,0,12.3,1362,0,302,44463
