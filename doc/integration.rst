@@ -14,13 +14,14 @@ ldpc_dec integration notes
 
 ``ldpc_dec`` is one flat hard block of 280.80 by 226.80 um, with its core
 2.16 um inside the die on every side. The controller places four
-instances. Each instance draws 160.3 mW at the typical corner on the
-workload test (run 10, estimate, since the SRAM power rests on their
+instances. Each instance draws 161.5 mW at the typical corner on the
+workload test (run 13, estimate, since the SRAM power rests on their
 typical-only views and the figures of the block specification, section
-5.3). The figures in these notes come from the layout of run 10. That
-layout is the current one of the build, and ``make measure`` was run on it
-again for the clock arrivals at the port registers (section 3.3). Its
-clock pin arrivals came out the same as those that run 10 wrote.
+5.3). The figures in these notes come from run 13, whose layout was
+built from a fresh clone of commit 6f27c93 with the signed edge lane and
+the frozen outline, and then taken through the whole sign-off. The clock
+arrivals, port registers and pins are those that ``make measure`` wrote in
+that build.
 
 1.2 Orientation
 ---------------
@@ -49,8 +50,8 @@ those layers keep their spacing to the edge. In front of the pin ranges of
 section 2 the top should keep a channel free of cells, so that its router
 can spread the pins out. The block keeps 10.8 um in front of its own SRAM
 pin edges, and the same width is advised in front of the west and east pin
-ranges and along the south edge from 23.6 to 49.5 um, where 84 of its 115
-pins lie.
+ranges and along the south edge from 5.6 to 35.6 um, where 83 of its 115
+pins lie (run 13).
 
 1.4 Layers above the block
 --------------------------
@@ -61,7 +62,8 @@ on M1 to M7 over the whole instance. M8 and M9 carry the supply straps, in
 pairs (VSS and VDD, each 2 um wide, 1.6 um apart) at a pitch of 10.8 um,
 horizontal on M8 and vertical on M9. The top may route over the block on
 M8 and M9 in the 5.2 um gaps between the pairs, which the abstract leaves
-free. The gaps are listed below in block coordinates.
+free. The gaps are listed below in block coordinates, as the final DEF of
+run 13 has them.
 
 =====  ==========  ============================================================
 layer  direction   gaps free for the top
@@ -83,7 +85,7 @@ M9     vertical    x from 12.76 to 17.96 um, repeated every 10.8 um up to the
 The signal pins lie on three edges, each on one layer at the die edge.
 The table below is the pin table of the layout measures report (``make
 measure``), which ``scripts/layout_measures.py`` generates from the final
-DEF of run 10. From and to are the first and last pin centres along the
+DEF of run 13. From and to are the first and last pin centres along the
 edge, x on the south edge and y on the west and east edges, for the block
 placed R0. The ports and their protocols are given in the Kailua-LDPC
 decoder interface specification, section 1.
@@ -91,29 +93,29 @@ decoder interface specification, section 1.
 =====  ==============  =========  ====  =======  =========  =========
 edge   ports           direction  bits  layers   from (um)    to (um)
 =====  ==============  =========  ====  =======  =========  =========
-west   ``llr_data``    input        64  M4, M6      45.328     49.836
-west   ``llr_valid``   input         1  M6          47.376     47.376
-west   ``llr_ready``   output        1  M4          47.436     47.436
-west   ``llr_last``    input         1  M6          47.888     47.888
-south  ``cfg_wdata``   input        32  M5, M7      23.568     42.060
-south  ``cfg_req``     input         1  M7          24.336     24.336
-south  ``scan_in``     input        17  M5, M7      24.396    266.384
-south  ``cfg_ack``     output        1  M5          25.932     25.932
-south  ``cfg_rdata``   output       32  M5, M7      27.024     39.852
-south  ``clk_cfg``     input         1  M5          32.556     32.556
-south  ``scan_out``    output       17  M5, M7      35.088    272.076
-south  ``cfg_addr``    input         8  M5, M7      38.220     41.868
-south  ``cfg_we``      input         1  M5          39.564     39.564
-south  ``rst_cfg_n``   input         1  M5          42.540     42.540
-south  ``scan_mode``   input         1  M5          43.692     43.692
-south  ``rst_core_n``  input         1  M7          43.920     43.920
-south  ``scan_en``     input         1  M5         166.572    166.572
-south  ``clk_core``    input         1  M7         199.696    199.696
-east   ``dec_status``  output        8  M4, M6      68.076     69.776
-east   ``dec_valid``   output        1  M4          68.556     68.556
-east   ``dec_last``    output        1  M6          96.272     96.272
-east   ``dec_ready``   input         1  M4          96.588     96.588
-east   ``dec_data``    output       64  M4, M6      98.316    111.504
+west   ``llr_data``    input        64  M4, M6      37.904     49.836
+west   ``llr_valid``   input         1  M4          44.460     44.460
+west   ``llr_last``    input         1  M4          47.532     47.532
+west   ``llr_ready``   output        1  M6          49.424     49.424
+south  ``scan_in``     input        17  M5, M7       5.648    269.004
+south  ``cfg_wdata``   input        32  M5, M7       5.676     32.144
+south  ``cfg_rdata``   output       32  M5, M7       6.252     30.732
+south  ``clk_cfg``     input         1  M7          20.752     20.752
+south  ``cfg_addr``    input         8  M5, M7      24.396     35.600
+south  ``scan_out``    output       17  M5, M7      28.140    274.860
+south  ``cfg_we``      input         1  M7          29.584     29.584
+south  ``cfg_req``     input         1  M7          31.248     31.248
+south  ``cfg_ack``     output        1  M5          33.132     33.132
+south  ``scan_mode``   input         1  M7          33.424     33.424
+south  ``rst_cfg_n``   input         1  M5          33.996     33.996
+south  ``rst_core_n``  input         1  M5          34.572     34.572
+south  ``scan_en``     input         1  M5         162.924    162.924
+south  ``clk_core``    input         1  M5         189.132    189.132
+east   ``dec_status``  output        8  M4, M6      68.076     78.348
+east   ``dec_valid``   output        1  M4         102.444    102.444
+east   ``dec_data``    output       64  M4, M6     104.172    114.444
+east   ``dec_last``    output        1  M6         113.040    113.040
+east   ``dec_ready``   input         1  M6         113.936    113.936
 =====  ==============  =========  ====  =======  =========  =========
 
 The supply pins are the M9 straps of section 1.4, which run the full
@@ -122,11 +124,11 @@ height of the block.
 2.2 Placement grid
 ------------------
 
-Every pin lies on a routing track of the block, and the tracks start from
-the block's origin with the offsets below. An instance whose origin lies
-on a 0.96 um grid in x and y, the least common multiple of the pitches,
-puts every pin on the top's tracks when the top uses the same offsets from
-its own origin.
+Every pin of run 13 lies on a routing track of the block, and the tracks
+start from the block's origin with the offsets below. An instance whose
+origin lies on a 0.96 um grid in x and y, the least common multiple of the
+pitches, puts every pin on the top's tracks when the top uses the same
+offsets from its own origin.
 
 =====  ==========  ==========  =============
 layer  direction   pitch (um)  offset (um)
@@ -159,8 +161,8 @@ port, and an output budget is the time left to the top after the block's
 output has settled. The minimum delay of every budget is 0, so the top
 must hold an input until the reference arrival and may see an output move
 right after it. The budgets hold at the slow corner (SS, 0.63 V, 100 C)
-for setup and at the fast corner (FF, 0.77 V, 0 C) for hold, and are
-listed below.
+for setup and at the fast corner (FF, 0.77 V, 0 C) for hold. Sign-off of
+run 13 timed the block with the budgets listed below.
 
 ==================  ======================================  =============  ==============
 interface           ports                                   clock          budget
@@ -196,24 +198,24 @@ from the port as a function of the clock slew there. The register and
 SRAM columns give the earliest early and the latest late arrival. The SRAM
 clock pins, and the late end of the models, rest on the typical-only SRAM
 views and are estimates. The figures come from ``make measure`` on the
-layout of run 10, and the model columns from the timing models of run 10
+layout of run 13, and the model columns from the timing models of run 13
 at a clock slew of 20 ps.
 
 ==========  ======  =========  ===============  ===============  ===============
 clock       corner  reference  registers        SRAMs            model
                     (ps)       (ps)             (ps, estimate)   (ps, estimate)
 ==========  ======  =========  ===============  ===============  ===============
-clk_core    SS      346.1      330.7 to 380.2   388.6 to 437.6   329.5 to 435.2
-clk_core    TT      259.5      246.1 to 285.5   289.2 to 334.2   none written
-clk_core    FF      209.6      195.9 to 231.9   231.4 to 274.6   197.1 to 275.2
-clk_cfg     SS      102.9      99.8 to 106.0    none             92.0 to 96.9
-clk_cfg     TT      75.7       73.4 to 78.1     none             none written
-clk_cfg     FF      59.7       57.5 to 61.7     none             55.8 to 59.5
+clk_core    SS      392.5      373.7 to 426.5   428.9 to 491.4   372.9 to 489.3
+clk_core    TT      291.5      276.4 to 317.5   314.0 to 368.0   none written
+clk_core    FF      233.2      218.9 to 256.7   247.9 to 298.1   220.2 to 298.8
+clk_cfg     SS      67.0       64.2 to 69.4     none             62.5 to 66.4
+clk_cfg     TT      49.4       47.7 to 51.2     none             none written
+clk_cfg     FF      39.3       38.0 to 40.6     none             39.0 to 41.0
 ==========  ======  =========  ===============  ===============  ===============
 
-Sign-off's own extraction put the ``clk_core`` reference at 344.7 ps at
-SS and its worst port register 6.1 ps (SS), 7.8 ps (TT) and 8.6 ps (FF)
-from it, against a limit of 41.7 ps (run 10).
+Sign-off's own extraction put the ``clk_core`` reference at 393.5 ps at
+SS and its worst port register 9.0 ps (SS), 9.5 ps (TT) and 10.3 ps (FF)
+from it, against a limit of 41.7 ps (run 13).
 
 3.3 Port registers
 ------------------
@@ -224,31 +226,33 @@ functional mode times. An output gated by a reset also counts the last
 stage of each reset synchronizer that gates it. The arrivals at these registers are
 listed below, as the mean with the earliest early and the latest late
 arrival in parentheses, all in ps. They come from ``make measure`` on the
-layout of run 10 (``build/flow/reports/layout_measures.txt``).
+layout of run 13 (``build/flow/reports/layout_measures.txt``).
 
 ===============  =====  ==========  =========  ======================  ======================  ======================
 interface        ports  clock       registers  SS                      TT                      FF
 ===============  =====  ==========  =========  ======================  ======================  ======================
-soft input       in     clk_core    66         349.9 (341.5 to 357.7)  265.0 (256.3 to 270.8)  216.2 (206.7 to 220.9)
-soft input       out    clk_core    2          349.7 (342.6 to 357.0)  263.7 (257.5 to 270.0)  213.9 (207.8 to 220.1)
-decoded output   in     clk_core    134        351.4 (343.7 to 359.1)  266.2 (260.7 to 272.1)  216.8 (212.3 to 221.6)
-decoded output   out    clk_core    75         351.0 (342.6 to 359.1)  266.0 (257.5 to 272.1)  216.8 (207.8 to 221.6)
-register port    in     clk_cfg     42         103.0 (99.9 to 106.0)   75.7 (73.4 to 78.1)     59.8 (57.6 to 61.7)
-register port    out    clk_cfg     35         102.8 (99.8 to 105.9)   75.6 (73.4 to 77.7)     59.6 (57.5 to 61.4)
-scan chains      in     clk_core    16         343.8 (332.1 to 358.2)  257.6 (247.4 to 271.0)  208.0 (198.5 to 221.0)
-scan chains      out    clk_core    16         343.5 (331.8 to 355.1)  257.2 (247.5 to 266.1)  207.5 (198.6 to 215.3)
-scan chains      in     clk_cfg     1          102.8 (100.2 to 105.3)  75.8 (74.0 to 77.5)     60.0 (58.8 to 61.3)
-scan chains      out    clk_cfg     1          103.0 (100.5 to 105.6)  75.1 (73.4 to 76.8)     58.8 (57.6 to 59.9)
-resets           in     clk_core    1          345.0 (338.0 to 351.9)  259.7 (254.9 to 264.6)  210.9 (207.4 to 214.4)
-resets           in     clk_cfg     1          103.2 (100.8 to 105.7)  75.2 (73.6 to 76.8)     58.8 (57.7 to 59.8)
+soft input       in     clk_core    66         390.6 (381.1 to 397.8)  289.4 (283.9 to 294.8)  231.0 (226.7 to 235.8)
+soft input       out    clk_core    2          391.9 (384.6 to 399.0)  290.7 (285.4 to 296.0)  232.5 (228.0 to 236.9)
+decoded output   in     clk_core    134        389.9 (380.3 to 401.8)  286.5 (279.0 to 295.9)  226.9 (220.8 to 234.5)
+decoded output   out    clk_core    75         388.8 (379.8 to 399.1)  285.7 (279.4 to 296.0)  226.3 (221.3 to 236.9)
+register port    in     clk_cfg     42         67.0 (64.8 to 69.3)     49.5 (47.8 to 51.1)     39.3 (38.1 to 40.6)
+register port    out    clk_cfg     35         67.0 (64.2 to 69.4)     49.4 (47.7 to 51.2)     39.3 (38.0 to 40.6)
+scan chains      in     clk_core    16         385.8 (375.1 to 399.9)  286.8 (278.8 to 299.0)  229.5 (222.7 to 241.1)
+scan chains      out    clk_core    16         385.8 (375.1 to 399.1)  286.7 (278.7 to 298.4)  229.3 (222.6 to 240.6)
+scan chains      in     clk_cfg     1          66.9 (64.8 to 69.0)     49.4 (48.0 to 50.8)     39.3 (38.3 to 40.3)
+scan chains      out    clk_cfg     1          67.1 (65.1 to 69.2)     49.5 (48.1 to 50.9)     39.4 (38.4 to 40.3)
+resets           in     clk_core    1          384.7 (378.9 to 390.4)  286.0 (282.2 to 289.8)  229.1 (226.2 to 232.0)
+resets           in     clk_cfg     1          65.8 (64.2 to 67.4)     48.8 (47.7 to 49.9)     38.9 (38.1 to 39.7)
 ===============  =====  ==========  =========  ======================  ======================  ======================
 
-Every mean lies within 7.2 ps of its clock's reference. The stream
-registers arrive 3.6 to 7.2 ps late and the scan chain ends up to 2.6 ps
-early. ``dec_ready`` has no register of its own and reaches 134 registers
-of the output queue (block specification, section 6).
-``scan_en`` and ``scan_mode`` reach no register in functional mode, where
-they are held at 0.
+Every mean lies within 7.8 ps of its clock's reference. On ``clk_core``
+every group arrives early, the stream registers by 0.7 to 6.9 ps, the scan
+chain ends by 3.7 to 6.7 ps and the reset synchronizer by 4.1 to 7.8 ps.
+On ``clk_cfg`` every mean lies within 1.2 ps of the reference.
+``dec_ready`` has no register of its own and reaches 134 registers of the
+output queue (block specification, section 6). ``scan_en`` and
+``scan_mode`` reach no register in functional mode, where they are held
+at 0.
 
 4. Power
 ========
@@ -270,20 +274,20 @@ VSS     M9     29.76, 72.96, 116.16, 159.36, 202.56, 245.76          28.35, 85.0
 
 The static drop is held to 3% per rail at the typical corner (0.70 V),
 counted from the feed points. The block's share of it, from sign-off's
-drop check of run 10 on the workload's power, is given below. Both
+drop check of run 13 on the workload's power, is given below. Both
 figures are estimates, since the SRAM power rests on their typical-only
 views.
 
 ======  ===========  ===============  ====================  ====================
 rail    block drop   worst cell at    left to the top       source
 ======  ===========  ===============  ====================  ====================
-VDD     2.18%,       (87.4, 170.4)    0.82%, 5.7 mV         run 10, estimate
-        15.3 mV
-VSS     2.28%,       (49.5, 105.8)    0.72%, 5.0 mV         run 10, estimate
-        16.0 mV
+VDD     2.08%,       (49.6, 133.1)    0.92%, 6.4 mV         run 13, estimate
+        14.6 mV
+VSS     2.23%,       (58.4, 114.5)    0.77%, 5.4 mV         run 13, estimate
+        15.6 mV
 ======  ===========  ===============  ====================  ====================
 
-The controller's grid may therefore add at most 0.82% on VDD and 0.72% on
+The controller's grid may therefore add at most 0.92% on VDD and 0.77% on
 VSS between its bumps and the feed points of each instance, if the cells
 are to stay within 3% in all.
 
@@ -294,20 +298,25 @@ are to stay within 3% in all.
 --------
 
 The block has 17 scan chains. Chains 0 to 15 hold the ``clk_core`` flops,
-1552 or 1553 each, and chain 16 holds the 82 ``clk_cfg`` flops (run 10).
+1577 or 1578 each, and chain 16 holds the 82 ``clk_cfg`` flops (run 13).
 ``scan_in[n]`` and ``scan_out[n]`` are the ends of chain n. In shift mode
 ``scan_en`` and ``scan_mode`` are 1, both clocks run at 10 ns and both
 resets are held at 1, since scan mode would otherwise hand them straight
 to every register. ``scan_en`` also holds every clock gate open. Shift
-mode met setup by 272.9 ps at SS and hold by 2.0 ps at FF (run 10). The
-hold figure equals the functional one, whose worst path ends at an SRAM
-input, and is taken as an estimate.
+mode met setup by 232.8 ps at SS and hold by 12.3 ps at FF (run 13). The
+hold figure equals the functional one. Its worst path runs from the port
+``cfg_wdata[3]`` to its register in the register port and touches no
+SRAM, so the figure is not an estimate. The hold margins of the paths
+into the SRAMs are at least as large but rest on their typical-only
+views, and are estimates.
 
 In functional use ``scan_en``, ``scan_mode`` and every ``scan_in`` must be
 held at 0, as the functional constraints assume, and ``scan_out`` may be
-left open. Capture mode and the scan-mode reset bypass were not simulated
-on the netlist (run 10), so the top's test patterns are the first to
-exercise them.
+left open. Capture mode was not simulated on the netlist (run 13). The
+scan-mode reset bypass was run on the routed netlist only by sign-off's
+gate-level runs of the scan_reset case, which have no cell delays. The
+top's test patterns are therefore the first to exercise capture mode and
+the first to run the bypass with delays.
 
 5.2 Resets
 ----------
@@ -342,9 +351,9 @@ top tells the four instances apart by their ports.
 The views describe the block as routed and are written from the finished
 layout by ``make views``, into the ``views`` folder of the build. They must
 be written again after every layout run. ``make views-check`` holds them to
-the layout (section 6.4). The views written again from the layout of run
-10 for these notes came out the same as those of run 10, and passed the
-check and its bad-input twin.
+the layout (section 6.4). The views of run 13 were written from its
+final layout and passed the check, and the bad-input twin failed on both
+of its inputs.
 
 6.1 Files
 ---------
@@ -426,8 +435,9 @@ The models leave out the following, which the top must cover itself:
 
 * the scan shift mode,
 * drivers of the input ports,
-* on-chip variation derates, the SRAMs' 10% among them, since the arcs
-  came out the same with and without the block's derates,
+* on-chip variation derates, the SRAMs' 10% among them, since the arcs of
+  the run 10 models came out the same with and without the block's
+  derates (not repeated on the models of run 13),
 * path exceptions given with ``-through`` or ``-to``, which the model
   writer does not carry over, so that such paths are held to the ordinary
   clock relation (the loose bound on the scan chain outputs among them),
