@@ -133,6 +133,24 @@ survivors over all modules (10, 12, 13, 14, 30) and four in control logic
 activity check catches 10, 13, 14, 97 and 105 when applied to copies of
 the RTL, which the sign-off does not count.
 
+Three attempts on the mutant bar are recorded. The block specification
+gained the SRAM selects and the gate windows (sections 4.5 and 4.6), and
+probes in the SRAM models let the sign-off's testbench check them, which
+reached 28 of 30. The probes were withdrawn because they watch the macro
+pins past the rule that the testbench must not reach inside the design.
+Port-level runs were then added (the iterations run, and the erased
+codeword that catches 21), which hold the count at 25 against the new
+arithmetic. Last, the same rules went into the project's own activity
+check, which catches the three power-only survivors of the count but is
+not counted by the sign-off. The best figure stays 25 of 30, and the two
+survivors left beyond those (12 and 30) change no output in any reachable
+cycle.
+
+The drc item was diagnosed in run 11 on eleven draws, and no flow change
+can move a marker that lies between the abstract's own shapes. Its row
+keeps the 'tool:' reason, with ``scripts/check_macro_edges.py`` standing
+in.
+
 7. Own checks
 =============
 
