@@ -372,7 +372,12 @@ file                   content
 ``ldpc_dec_func.sdc``  functional-mode constraints as the block is timed
 =====================  ======================================================
 
-The GDS, netlist and SPEF are copies of the flow's own results. The corners
+The GDS, netlist and SPEF are copies of the flow's own results. The GDS
+holds the cells of the standard-cell library with their layouts, and the
+three SRAM cells ``fakeram_256x128``, ``fakeram_256x64`` and
+``fakeram7_128x64`` as empty cells, referenced by name and placed as in
+the DEF: the kit ships these macros as abstracts only. The integrator
+merges the memories' layouts into those cells by name. The corners
 of the timing models are those of the cell libraries below. No model is
 written at the typical corner.
 

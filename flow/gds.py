@@ -6,8 +6,12 @@
 Run by KLayout in batch mode with -rd def_file=, out_file= and settings=.
 The LEF files are named in full, since the technology file's own LEF paths
 count from the DEF's folder and would drop the vias. Every cell of the
-design must come with a layout, except the fakeram macros, which have none;
-any other empty cell stops the run.
+design must come with a layout, except the fakeram macros, which the kit
+ships as abstracts only. The reader draws a macro's LEF pins and
+obstructions into its cell; those shapes are no layout of the memory, so
+each fakeram cell is cleared and written empty, referenced by name and
+placed as in the DEF, for the integrator to merge the memories' layouts.
+Any other empty cell stops the run.
 """
 
 import os
@@ -39,14 +43,31 @@ if top is None:
     print("ERROR the DEF holds no design cell")
     sys.exit(1)
 
+# Hard macros without a layout: cleared of the shapes drawn from their LEF.
+macros = set()
+for path in tcl_list(setting(values, "macro_lefs")):
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if len(words) == 2 and words[0] == "MACRO":
+                macros.add(words[1])
+
 empty = []
+cleared = []
 for index in top.called_cells():
     cell = layout.cell(index)
-    if cell.is_empty() and not cell.name.startswith("fakeram"):
+    if cell.name in macros:
+        cell.clear()
+        cleared.append(cell.name)
+    elif cell.is_empty():
         empty.append(cell.name)
 if empty:
     print(f"ERROR cells without a layout: {', '.join(sorted(empty)[:10])}")
     sys.exit(1)
+if sorted(cleared) != sorted(macros):
+    print(f"ERROR macros not placed in the design: {', '.join(sorted(macros - set(cleared)))}")
+    sys.exit(1)
+print(f"macros written as empty cells: {', '.join(sorted(cleared))}")
 
 save = pya.SaveLayoutOptions()
 save.select_cell(top.cell_index())
