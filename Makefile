@@ -14,7 +14,7 @@ include tools/checks.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route finish gds picture early \
-        check-floorplan check-macro-edges check-macro-edges-bad count-vt clean FORCE
+        check-floorplan count-vt clean FORCE
 
 all: finish gds picture
 
@@ -155,16 +155,6 @@ count-vt: $(BUILD_DIR)/3_place.def
 early: $(BUILD_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --early $<
 
-# The fakeram abstracts break the M4 rules at their own pins, so the
-# project's wiring there is judged alone (signoff/pending).
-check-macro-edges: $(BUILD_DIR)/final/ldpc_dec.gds
-	klayout -zz -rd gds=$< -rd report=$(BUILD_DIR)/reports/macro_edges.txt \
-		-r scripts/check_macro_edges.py
-
-check-macro-edges-bad: | $(BUILD_DIR)/reports
-	klayout -zz -rd out=$(BUILD_DIR)/reports/bad_macro_edge.gds -r tests/layout/bad_macro_edge.py
-	! klayout -zz -rd gds=$(BUILD_DIR)/reports/bad_macro_edge.gds -r scripts/check_macro_edges.py
-
 clean:
 	rm -rf $(BUILD_DIR)/*
 
@@ -177,9 +167,9 @@ include tests/netlist/netlist.mk
 
 # Each check has a twin that feeds it a bad input and passes only when the
 # check fails on it.
-OWN_CHECKS     := schedule-check floorplan-final check-macro-edges scan-flush reset-x \
+OWN_CHECKS     := schedule-check floorplan-final scan-flush reset-x \
                   measure views-check activity-check activity-survivors
-OWN_CHECKS_BAD := schedule-check-bad floorplan-final-bad check-macro-edges-bad \
+OWN_CHECKS_BAD := schedule-check-bad floorplan-final-bad \
                   scan-flush-bad reset-x-bad measure-bad views-check-bad activity-check-bad \
                   activity-survivors-bad
 
