@@ -21,7 +21,9 @@ typical-only views and the figures of the block specification, section
 built from a fresh clone of commit 6f27c93 with the signed edge lane and
 the frozen outline, and then taken through the whole sign-off. The clock
 arrivals, port registers and pins are those that ``make measure`` wrote in
-that build.
+that build. Release 1.1 (run 14, commit b8bdbba) has a byte-identical DEF
+and the same sign-off figures, and differs only in its GDS, whose SRAM
+cells are empty (section 6.1).
 
 1.2 Orientation
 ---------------

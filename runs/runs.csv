@@ -39,3 +39,5 @@ run,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,groute_edges_over_adjusted,route
 13_signed_edge_lane,groute,58.2,0,15.0,1362,,,44463
 13_signed_edge_lane,final,47.0,0,13.3,1362,0,,44463
 13_signed_edge_lane,signoff,58.6,0,12.3,1362,0,302,44463
+14_release_1_1,final,47.0,0,13.3,1362,0,,44463
+14_release_1_1,signoff,58.6,0,12.3,1362,0,0,44463
