@@ -168,10 +168,10 @@ include tests/netlist/netlist.mk
 # Each check has a twin that feeds it a bad input and passes only when the
 # check fails on it.
 OWN_CHECKS     := schedule-check floorplan-final scan-flush reset-x \
-                  measure views-check activity-check activity-survivors
+                  measure views-check activity-check activity-survivors spend
 OWN_CHECKS_BAD := schedule-check-bad floorplan-final-bad \
                   scan-flush-bad reset-x-bad measure-bad views-check-bad activity-check-bad \
-                  activity-survivors-bad
+                  activity-survivors-bad spend-bad
 
 .PHONY: own-checks own-checks-bad schedule-check schedule-check-bad \
         floorplan-final floorplan-final-bad activity-check activity-check-bad \
@@ -220,6 +220,27 @@ activity-survivors:
 # A behaviour-free change must go uncaught
 activity-survivors-bad:
 	! BUILD=$(ACTIVITY_BUILD)/survivors tests/activity/survivors.sh blank
+
+# Power, hold cells and SLVT cells by cause, from the last sign-off run
+SIGNOFF_OUT := build/signoff/ldpc_dec
+SPEND_DIR   := $(BUILD_DIR)/reports/spend
+SPEND_ARGS   = --report $(SIGNOFF_OUT)/report.json --spend $(SPEND_DIR) --synth $(NETLIST)
+
+.PHONY: spend spend-bad
+
+spend: $(BUILD_DIR)/6_final.odb
+	mkdir -p $(SPEND_DIR)
+	$(call run_layout_session,flow/spend.tcl,fast,$(SPEND_DIR)/fast.log,SPEND_DIR=$(SPEND_DIR) SPEF=$(SIGNOFF_OUT)/parasitics/FF.spef)
+	$(call run_layout_session,flow/spend.tcl,slow,$(SPEND_DIR)/slow.log,SPEND_DIR=$(SPEND_DIR) SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef)
+	$(PYTHON) scripts/spend_report.py $(SPEND_ARGS) --power $(SIGNOFF_OUT)/power/instances.tsv \
+		--out $(SPEND_DIR)/spend.txt
+
+# A power table without its registers
+spend-bad: spend
+	grep -v -P '\tSDF' $(SIGNOFF_OUT)/power/instances.tsv > $(SPEND_DIR)/cut.tsv
+	! $(PYTHON) scripts/spend_report.py $(SPEND_ARGS) --power $(SPEND_DIR)/cut.tsv \
+		--out $(SPEND_DIR)/cut.txt 2> $(SPEND_DIR)/cut.log
+	grep -q 'the power table sums to' $(SPEND_DIR)/cut.log
 
 # ------------------------------------------------------------------------------
 # Tests and sign-off

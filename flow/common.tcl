@@ -99,3 +99,54 @@ proc report_stage {stage} {
     report_checks -path_delay max -from $macros -digits 1 >> $report_dir/${stage}_macro_paths.txt
     report_checks -path_delay max -to $macros -digits 1 >> $report_dir/${stage}_macro_paths.txt
 }
+
+# ------------------------------------------------------------------------------
+# Endpoint slacks
+# ------------------------------------------------------------------------------
+
+# The worst setup slack at the slow corner and hold slack at the fast one of
+# each endpoint, in ps, for the comparison with sign-off's endpoints
+# (scripts/stage_agreement.py). An endpoint can close paths of several
+# groups, so its worst one is kept. A dash marks an endpoint without a check
+# of that kind, and the last line holds the endpoint count, so that a
+# cut-off table is seen as such.
+proc worst_slacks {path_delay corner} {
+    set worst [dict create]
+    foreach end [find_timing_paths -path_delay $path_delay -scenes $corner \
+                     -group_path_count 100000000 -endpoint_path_count 1] {
+        set pin [get_full_name [get_property $end endpoint]]
+        set slack [get_property $end slack]
+        if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
+            dict set worst $pin $slack
+        }
+    }
+    if {![dict size $worst]} {
+        error "no $path_delay paths at the $corner corner"
+    }
+    return $worst
+}
+
+proc write_endpoint_slacks {file} {
+    if {[sta::unit_scale time] != 1e-12} {
+        error "time unit is [sta::unit_scale time] s, not 1 ps"
+    }
+    set setup [worst_slacks max slow]
+    set hold  [worst_slacks min fast]
+    set pins [lsort -unique [concat [dict keys $setup] [dict keys $hold]]]
+    set table [open $file w]
+    puts $table "endpoint\tsetup_slow_ps\thold_fast_ps"
+    foreach pin $pins {
+        set row [list $pin]
+        foreach slacks [list $setup $hold] {
+            if {[dict exists $slacks $pin]} {
+                lappend row [format %.3f [dict get $slacks $pin]]
+            } else {
+                lappend row -
+            }
+        }
+        puts $table [join $row \t]
+    }
+    puts $table "end\t[llength $pins]"
+    close $table
+    puts "[llength $pins] endpoints, [dict size $setup] with setup and [dict size $hold] with hold checks"
+}
