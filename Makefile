@@ -13,7 +13,7 @@ include tools/tools.mk
 include tools/checks.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route finish gds picture early \
+.PHONY: all synth floorplan place cts route eco finish gds picture early \
         check-floorplan count-vt clean FORCE
 
 all: finish gds picture
@@ -88,7 +88,7 @@ $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_place.def $(BUILD_DIR)/3_place.v &: $(ST
 # Clock tree
 # ------------------------------------------------------------------------------
 
-$(eval $(call stamp_rule,cts,$(BUILD_DIR)/3_place.odb $(CONSTRAINTS) $(SETTINGS) flow/cts.tcl))
+$(eval $(call stamp_rule,cts,$(BUILD_DIR)/3_place.odb $(CONSTRAINTS) $(SETTINGS) flow/cts.tcl flow/scan_order.tcl))
 
 cts: $(BUILD_DIR)/4_cts.odb
 
@@ -99,7 +99,7 @@ $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/4_cts.def &: $(STAMP_DIR)/cts.sum | $(BUILD_
 # Routing
 # ------------------------------------------------------------------------------
 
-$(eval $(call stamp_rule,route,$(BUILD_DIR)/4_cts.odb $(CONSTRAINTS) $(SETTINGS) flow/route.tcl))
+$(eval $(call stamp_rule,route,$(BUILD_DIR)/4_cts.odb $(CONSTRAINTS) $(SETTINGS) flow/route.tcl flow/recover.tcl))
 
 route: $(BUILD_DIR)/5_route.odb
 
@@ -107,10 +107,21 @@ $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.def &: $(STAMP_DIR)/route.sum | $(
 	$(call run_layout,route)
 
 # ------------------------------------------------------------------------------
+# Repair on the routed layout
+# ------------------------------------------------------------------------------
+
+$(eval $(call stamp_rule,eco,$(BUILD_DIR)/5_route.odb $(CONSTRAINTS) $(SETTINGS) flow/eco.tcl))
+
+eco: $(BUILD_DIR)/5_eco.odb
+
+$(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/5_eco.def &: $(STAMP_DIR)/eco.sum | $(BUILD_DIR)/logs
+	$(call run_layout,eco)
+
+# ------------------------------------------------------------------------------
 # Finish
 # ------------------------------------------------------------------------------
 
-$(eval $(call stamp_rule,finish,$(BUILD_DIR)/5_route.odb $(CONSTRAINTS) $(SETTINGS) flow/finish.tcl))
+$(eval $(call stamp_rule,finish,$(BUILD_DIR)/5_eco.odb $(CONSTRAINTS) $(SETTINGS) flow/finish.tcl))
 
 finish: $(BUILD_DIR)/final/ldpc_dec.def
 

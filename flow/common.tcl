@@ -18,12 +18,12 @@ proc read_libraries {corners} {
     if {[llength $corners] > 1} {
         define_corners {*}$corners
         foreach corner $corners {
-            foreach file [concat [cell_libraries $corner] $macro_libraries] {
+            foreach file [concat [layout_libraries $corner] $macro_libraries] {
                 read_liberty -corner $corner $file
             }
         }
     } else {
-        foreach file [concat [cell_libraries [lindex $corners 0]] $macro_libraries] {
+        foreach file [concat [layout_libraries [lindex $corners 0]] $macro_libraries] {
             read_liberty $file
         }
     }
@@ -37,10 +37,21 @@ proc read_physical_libraries {} {
     }
 }
 
+# The delay cells serve hold repair alone, since setup, slew and port repair
+# took them as small buffers (3,670 in run 14).
 proc apply_dont_use {} {
-    global dont_use_layout hold_cells
+    global dont_use_layout
     set_dont_use $dont_use_layout
+}
+
+proc allow_hold_cells {} {
+    global hold_cells
     unset_dont_use $hold_cells
+}
+
+proc bar_hold_cells {} {
+    global hold_cells
+    set_dont_use $hold_cells
 }
 
 # ------------------------------------------------------------------------------
@@ -98,6 +109,59 @@ proc report_stage {stage} {
     report_checks -path_delay max -to $macros -group_path_count 5 -format end >> $report_dir/${stage}_macro_paths.txt
     report_checks -path_delay max -from $macros -digits 1 >> $report_dir/${stage}_macro_paths.txt
     report_checks -path_delay max -to $macros -digits 1 >> $report_dir/${stage}_macro_paths.txt
+}
+
+# ------------------------------------------------------------------------------
+# Paths at the SRAM pins
+# ------------------------------------------------------------------------------
+
+# The cells on paths to the SRAM inputs and from the SRAM outputs, up to the
+# nearest register, port or macro. Their timing rests on the typical-only
+# SRAM views, so power recovery leaves them as they are.
+proc sram_path_cells {} {
+    set block [ord::get_db_block]
+    set queue {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            foreach other [$net getITerms] {
+                if {[$iterm isOutputSignal] && ![$other isOutputSignal]} {
+                    lappend queue [list forward [$other getInst]]
+                } elseif {![$iterm isOutputSignal] && [$other isOutputSignal]} {
+                    lappend queue [list backward [$other getInst]]
+                }
+            }
+        }
+    }
+    set seen [dict create]
+    while {[llength $queue]} {
+        lassign [lindex $queue end] direction inst
+        set queue [lreplace $queue end end]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]} continue
+        if {[dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] $inst
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {$direction eq "forward" && [$iterm isOutputSignal]} {
+                foreach load [$net getITerms] {
+                    if {![$load isOutputSignal]} {
+                        lappend queue [list forward [$load getInst]]
+                    }
+                }
+            } elseif {$direction eq "backward" && [$iterm isInputSignal]} {
+                foreach driver [$net getITerms] {
+                    if {[$driver isOutputSignal]} {
+                        lappend queue [list backward [$driver getInst]]
+                    }
+                }
+            }
+        }
+    }
+    return [dict values $seen]
 }
 
 # ------------------------------------------------------------------------------

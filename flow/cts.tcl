@@ -112,6 +112,12 @@ close $hung
 global_connect
 
 # ------------------------------------------------------------------------------
+# Scan chains by leaf
+# ------------------------------------------------------------------------------
+
+source flow/scan_order.tcl
+
+# ------------------------------------------------------------------------------
 # Repair behind the tree
 # ------------------------------------------------------------------------------
 
@@ -122,7 +128,9 @@ estimate_parasitics -placement
 report_stage cts_tree
 
 repair_timing -setup -setup_margin $setup_margin
+allow_hold_cells
 repair_timing -hold -hold_margin $hold_margin
+bar_hold_cells
 detailed_placement
 check_placement -verbose
 

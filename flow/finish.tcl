@@ -6,7 +6,7 @@ source flow/common.tcl
 
 read_physical_libraries
 read_libraries {slow fast}
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_eco.odb
 set ::clock_tree_built 1
 read_constraints
 

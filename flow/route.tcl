@@ -27,9 +27,7 @@ global_route -start_incremental
 # The margin keeps a fifth of each limit in hand for extraction.
 repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 
-# Setup and hold are repaired in one call, so that the hold cells on the
-# scan links and the sizing for setup see each other.
-repair_timing -setup_margin $route_setup_margin -hold_margin $hold_margin
+repair_timing -setup -setup_margin $route_setup_margin
 
 # Case analysis on the scan enable hides the slew of its whole tree from
 # the repair, and four of its pins missed the limit after extraction (runs
@@ -38,14 +36,43 @@ unset_case_analysis [get_ports $scan_en_port]
 repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 set_case_analysis 0 [get_ports $scan_en_port]
 
-# The cells that this repair moved and sized cost 2.6 ps of hold at FF
-# (run 09), which a last hold pass takes back.
+# ------------------------------------------------------------------------------
+# Power recovery
+# ------------------------------------------------------------------------------
+
+# After the last setup repair, slack beyond the setup margin goes back for
+# power and area (recover.tcl). The cells on the SRAM paths are held, and
+# the step fails if any of them changed. Smaller cells may break a slew or
+# load limit, which repair_design mends.
+source flow/recover.tcl
+set held [dict create]
+set held_masters {}
+foreach inst [sram_path_cells] {
+    dict set held [$inst getName] 1
+    lappend held_masters $inst [[$inst getMaster] getName]
+}
+recover_power $route_setup_margin $held
+foreach {inst master} $held_masters {
+    if {[[$inst getMaster] getName] ne $master} {
+        error "power recovery changed [$inst getName] on an SRAM path"
+    }
+}
+puts "power recovery held [dict size $held] cells on SRAM paths"
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+estimate_parasitics -global_routing
+report_stage groute_recovered
+
+# Hold is repaired last, over the cells that the repairs and the recovery
+# moved, sized and swapped.
+allow_hold_cells
 repair_timing -hold -hold_margin $hold_margin
+bar_hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion.rpt
 
 estimate_parasitics -global_routing
 report_stage groute
+write_endpoint_slacks $report_dir/groute_endpoints.tsv
 
 write_db  $build_dir/5_groute.odb
 

@@ -12,7 +12,8 @@ set lef_dir       $platform_dir/lef
 # ------------------------------------------------------------------------------
 
 # LVT is the main flavour, SLVT serves late paths, and RVT is read only for
-# the clock gate cell that the RTL instantiates.
+# the clock gate cell that the RTL instantiates and, in the layout, for the
+# delay cells of hold repair.
 set cell_flavours {LVT SLVT}
 set gate_flavour  RVT
 set corner_tags   {slow SS fast FF typical TT}
@@ -30,6 +31,14 @@ proc cell_libraries {corner} {
     }
     lappend files $lib_dir/asap7sc7p5t_SEQ_${gate_flavour}_${tag}_nldm_220123.lib
     return $files
+}
+
+# The layout also reads the RVT buffers, for the RVT delay cells.
+proc layout_libraries {corner} {
+    global lib_dir gate_flavour corner_tags
+    set tag [dict get $corner_tags $corner]
+    return [concat [cell_libraries $corner] \
+        [list $lib_dir/asap7sc7p5t_INVBUF_${gate_flavour}_${tag}_nldm_220122.lib.gz]]
 }
 
 # The fakeram views are typical only and serve every corner.
@@ -76,8 +85,16 @@ set dont_use_common {
 set dont_use_synthesis [concat $dont_use_common {SDF*}]
 set dont_use_layout    $dont_use_common
 
-# Delay cells for hold repair at the SRAM inputs are freed from the xp ban.
-set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# Delay cells for hold repair are freed from the xp ban, in LVT and RVT. An
+# RVT cell gives more delay than the LVT cell of its size, for less leakage,
+# so a link that needs more than one LVT cell takes fewer (run 15 record,
+# section 2).
+set hold_cells {}
+foreach flavour {L R} {
+    foreach size {1 2 3 4} {
+        lappend hold_cells HB${size}xp67_ASAP7_75t_$flavour
+    }
+}
 
 set tap_cell      TAPCELL_ASAP7_75t_L
 # Fill of each flavour, since a gap takes the implant of its neighbours
@@ -187,10 +204,10 @@ set top_layer_rc {M8 8.4e-3 M9 8.9e-3}
 set tap_distance       25
 set place_density      0.62
 set place_seed         1
-# Sign-off's own extraction read 35 ps more on the worst path than the
-# flow's final estimate (run 03), so repair keeps 40 ps in hand.
-set setup_margin       40
-set hold_margin        15
+# Slack that repair keeps in hand at placement and the tree. The repair on
+# global routes takes what these estimates miss (run 15 record, section 3).
+set setup_margin       20
+set hold_margin        5
 set scan_chains        16
 set scan_en_port       scan_en
 set scan_flop_map {
@@ -219,10 +236,19 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 # Routing
 # ------------------------------------------------------------------------------
 
-# Setup repair on the global routes keeps some slack in hand for what
-# detailed routing and extraction add.
-set route_setup_margin 45
+# Sign-off read up to 7.3 ps less than the global routes on the critical
+# endpoints of run 14, and the ECO stage repairs the rest on extraction.
+# Slack beyond the margin goes back for power after the last setup repair,
+# except on the paths to and from the SRAM pins, whose views are typical
+# only.
+set route_setup_margin 15
 set route_slew_margin  20
+
+# After detailed routing, the ECO stage repairs hold and setup on the flow's
+# extraction, which read hold at FF up to 2.6 ps above sign-off (runs 4 to
+# 14) and setup at least 4.8 ps below it on the critical endpoints of run 14.
+set eco_hold_margin    4
+set eco_setup_margin   10
 
 set signal_layers     M2-M7
 set clock_layers      M4-M7

@@ -6,7 +6,7 @@
 
 source flow/settings.tcl
 
-foreach file [concat [cell_libraries slow] $macro_libraries] {
+foreach file [concat [layout_libraries slow] $macro_libraries] {
     read_liberty $file
 }
 read_lef $tech_lef

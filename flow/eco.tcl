@@ -1,0 +1,94 @@
+# ==============================================================================
+# eco.tcl : timing repair on the routed layout's extraction
+# ==============================================================================
+
+source flow/common.tcl
+
+read_physical_libraries
+read_libraries {slow fast}
+read_db $build_dir/5_route.odb
+set ::clock_tree_built 1
+read_constraints
+apply_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+
+set block [ord::get_db_block]
+
+# Each corner reads the SPEF by itself, since an extraction in the session
+# leaves the fast corner short of its parasitics (finish.tcl).
+proc read_extracted {name} {
+    global platform_dir report_dir
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $report_dir/$name.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $report_dir/$name.spef
+    }
+}
+
+proc cell_state {} {
+    set state [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $state
+}
+
+read_extracted eco_routed
+report_stage eco_routed
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Global routes keep 5 ps of hold in hand, and detailed routing took up to
+# 13 ps of it in runs 4 to 13.
+set before [cell_state]
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
+allow_hold_cells
+repair_timing -hold -hold_margin $eco_hold_margin
+bar_hold_cells
+detailed_placement
+check_placement -verbose
+
+# The nets of new, resized and moved cells lose their wires and are routed
+# again; the router leaves the others as they are.
+set after [cell_state]
+set touched [dict create]
+set changed 0
+dict for {name state} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    incr changed
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
+set rewired 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rewired
+    }
+}
+puts "eco: $changed cells new, resized or moved; $rewired nets rewired"
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+set top [lindex [split $signal_layers -] 1]
+detailed_route -output_drc $report_dir/eco_drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top \
+    -verbose 1
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+write_db  $build_dir/5_eco.odb
+write_def $build_dir/5_eco.def
+
+read_extracted eco_repaired
+report_stage eco
