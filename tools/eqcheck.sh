@@ -69,7 +69,7 @@ mapfile -t macros < <(read_design macros)
 
 mapfile -t libraries < <(tclsh <<'EOF'
 source flow/settings.tcl
-puts [join [concat [cell_libraries slow] $macro_libraries] \n]
+puts [join [concat [layout_libraries slow] $macro_libraries] \n]
 EOF
 )
 scan_enable=$(tclsh <<< 'source flow/settings.tcl; puts $scan_en_port')
