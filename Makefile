@@ -74,7 +74,7 @@ $(BUILD_DIR)/2_pdn.odb $(BUILD_DIR)/2_pdn.def &: $(STAMP_DIR)/pdn.sum | $(BUILD_
 # Placement
 # ------------------------------------------------------------------------------
 
-PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/scan_procs.tcl flow/pins.tcl
 
 $(eval $(call stamp_rule,place,$(BUILD_DIR)/2_pdn.odb $(CONSTRAINTS) $(SETTINGS) $(PLACE_SCRIPTS)))
 
@@ -88,7 +88,7 @@ $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_place.def $(BUILD_DIR)/3_place.v &: $(ST
 # Clock tree
 # ------------------------------------------------------------------------------
 
-$(eval $(call stamp_rule,cts,$(BUILD_DIR)/3_place.odb $(CONSTRAINTS) $(SETTINGS) flow/cts.tcl flow/scan_order.tcl))
+$(eval $(call stamp_rule,cts,$(BUILD_DIR)/3_place.odb $(CONSTRAINTS) $(SETTINGS) flow/cts.tcl flow/scan_order.tcl flow/scan_procs.tcl))
 
 cts: $(BUILD_DIR)/4_cts.odb
 

@@ -2,48 +2,8 @@
 # scan_order.tcl : scan chains stitched again by clock-tree leaf
 # ==============================================================================
 
+source flow/scan_procs.tcl
 set block [ord::get_db_block]
-
-proc order_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
-proc order_position {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-# The clock port behind a leaf net, through buffers, inverters and gates
-proc order_clock_source {net} {
-    global order_source_of
-    if {[info exists order_source_of($net)]} {
-        return $order_source_of($net)
-    }
-    set source ""
-    foreach bterm [$net getBTerms] {
-        set source [$bterm getName]
-    }
-    if {$source eq ""} {
-        set driver [order_driver $net]
-        if {$driver ne ""} {
-            set inst [$driver getInst]
-            foreach pin {CLK A} {
-                set input [$inst findITerm $pin]
-                if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-                    set source [order_clock_source [$input getNet]]
-                    break
-                }
-            }
-        }
-    }
-    set order_source_of($net) $source
-    return $source
-}
 
 # The net that a scan input port reaches through its port buffer
 proc order_head_net {chain} {
@@ -67,7 +27,7 @@ proc order_head_net {chain} {
 # buffer input, or the port itself
 proc order_tail_pin {chain} {
     set bterm [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
-    set driver [order_driver [$bterm getNet]]
+    set driver [net_driver [$bterm getNet]]
     if {$driver ne "" && [regexp {^BUFx} [[[$driver getInst] getMaster] getName]] \
             && [llength [[$bterm getNet] getITerms]] == 1} {
         return [[$driver getInst] findITerm A]
@@ -78,7 +38,7 @@ proc order_tail_pin {chain} {
 # Removes a cell whose output net has lost its last load, and so on back
 proc order_remove_dead {net} {
     if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} return
-    set driver [order_driver $net]
+    set driver [net_driver $net]
     if {$driver eq ""} return
     set inst [$driver getInst]
     if {![regexp {^(BUFx|HB[1-4]xp67|INVx)} [[$inst getMaster] getName]]} return
@@ -117,7 +77,7 @@ proc order_flops {flops strips} {
     set leaves [dict create]
     foreach inst $flops {
         set net [[$inst findITerm CLK] getNet]
-        dict lappend leaves [$net getName] [list $inst {*}[order_position $inst]]
+        dict lappend leaves [$net getName] [list $inst {*}[position $inst]]
     }
     set centres {}
     dict for {leaf members} $leaves {
@@ -147,27 +107,10 @@ proc order_flops {flops strips} {
             set members [dict get $leaves [lindex $centre 0]]
             set ordered [order_leaf $members $x $y]
             lappend sequence {*}$ordered
-            lassign [order_position [lindex $ordered end]] x y
+            lassign [position [lindex $ordered end]] x y
         }
     }
     return [list $sequence [dict size $leaves]]
-}
-
-# A chain may not end on a synchronizer's first stage.
-proc order_safe_end {chain} {
-    set last [expr {[llength $chain] - 1}]
-    for {set index $last} {$index >= 0} {incr index -1} {
-        if {![regexp {\.stage1(\[|\$|$)} [[lindex $chain $index] getName]]} break
-    }
-    if {$index < 0} {
-        error "every flop of a chain is a synchronizer's first stage"
-    }
-    if {$index != $last} {
-        set flop  [lindex $chain $index]
-        set chain [lreplace $chain $index $index]
-        lappend chain $flop
-    }
-    return $chain
 }
 
 # ------------------------------------------------------------------------------
@@ -178,7 +121,7 @@ set core_flops {}
 set cfg_flops  {}
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
-    set source [order_clock_source [[$inst findITerm CLK] getNet]]
+    set source [clock_source [[$inst findITerm CLK] getNet]]
     switch $source {
         clk_core { lappend core_flops $inst }
         clk_cfg  { lappend cfg_flops  $inst }
@@ -210,9 +153,9 @@ set total [llength $core_sequence]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set first [expr {$chain * $total / $scan_chains}]
     set last  [expr {($chain + 1) * $total / $scan_chains - 1}]
-    lappend chains [order_safe_end [lrange $core_sequence $first $last]]
+    lappend chains [safe_end [lrange $core_sequence $first $last]]
 }
-lappend chains [order_safe_end $cfg_sequence]
+lappend chains [safe_end $cfg_sequence]
 
 # ------------------------------------------------------------------------------
 # Stitch again

@@ -6,48 +6,8 @@
 # core, each run north along the west half of its strip and back south along
 # the east half, so that both ends lie near the south pins. Chain 16 holds
 # the clk_cfg flops.
+source flow/scan_procs.tcl
 set block [ord::get_db_block]
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
-# The clock port behind a clock pin, through clock gates and buffers
-proc clock_source {net} {
-    global clock_source_of
-    if {[info exists clock_source_of($net)]} {
-        return $clock_source_of($net)
-    }
-    set source ""
-    foreach bterm [$net getBTerms] {
-        set source [$bterm getName]
-    }
-    if {$source eq ""} {
-        set driver [net_driver $net]
-        if {$driver ne ""} {
-            set inst [$driver getInst]
-            foreach pin {CLK A} {
-                set input [$inst findITerm $pin]
-                if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-                    set source [clock_source [$input getNet]]
-                    break
-                }
-            }
-        }
-    }
-    set clock_source_of($net) $source
-    return $source
-}
-
-proc position {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 
 proc output_net {inst pin} {
     set iterm [$inst findITerm $pin]
@@ -115,24 +75,6 @@ proc u_order {flops} {
     set west  [lsort -integer -index 2 [lrange $flops 0 [expr {$half - 1}]]]
     set east  [lsort -integer -decreasing -index 2 [lrange $flops $half end]]
     lmap entry [concat $west $east] { lindex $entry 0 }
-}
-
-# A chain must not end on a synchronizer's first stage, which would then
-# drive a scan output straight from a metastable flop.
-proc safe_end {chain} {
-    set last [expr {[llength $chain] - 1}]
-    for {set index $last} {$index >= 0} {incr index -1} {
-        if {![regexp {\.stage1(\[|\$|$)} [[lindex $chain $index] getName]]} break
-    }
-    if {$index < 0} {
-        error "every flop of a chain is a synchronizer's first stage"
-    }
-    if {$index != $last} {
-        set flop  [lindex $chain $index]
-        set chain [lreplace $chain $index $index]
-        lappend chain $flop
-    }
-    return $chain
 }
 
 set chains {}
