@@ -76,7 +76,10 @@ proc recover_smaller_cells {} {
 
 # Changes go in rounds from the largest slack down. After each round, the
 # cells of that round whose slack fell under the margin are put back until
-# none is left.
+# none is left. Cells without a timed output, such as the scan enable's
+# buffers under case analysis, stay as they are, since their slew is not
+# seen here (24 scan-enable pins missed the limit in run 15's first
+# release build).
 proc recover_rounds {label changes margin thresholds} {
     set kept 0
     set masters [dict create]
@@ -87,7 +90,8 @@ proc recover_rounds {label changes margin thresholds} {
     foreach threshold $thresholds {
         set round {}
         dict for {name target} $left {
-            if {[recover_output_slack $name] >= $margin + $threshold} {
+            set slack [recover_output_slack $name]
+            if {$slack >= $margin + $threshold && $slack < 1e29} {
                 lappend round $name
             }
         }
@@ -133,9 +137,9 @@ proc recover_power {margin held} {
     }
     set swapped [recover_rounds "threshold voltage" $twins $margin {80 50 30 20 12 6 0}]
 
-    # One drive smaller, in two steps
+    # One drive smaller, in three steps
     set sized 0
-    for {set step 0} {$step < 2} {incr step} {
+    for {set step 0} {$step < 3} {incr step} {
         set smaller [recover_smaller_cells]
         set downs [dict create]
         foreach {name master} [recover_candidates $held] {
@@ -143,7 +147,7 @@ proc recover_power {margin held} {
                 dict set downs $name [dict get $smaller $master]
             }
         }
-        incr sized [recover_rounds "size" $downs $margin {80 50 30 20 12}]
+        incr sized [recover_rounds "size" $downs $margin {80 50 30 20 12 6 0}]
     }
     puts "recovery: $swapped SLVT cells to LVT, $sized cells smaller, of [expr {[llength $candidates] / 2}] candidates"
 }

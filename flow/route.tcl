@@ -29,13 +29,6 @@ repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 
 repair_timing -setup -setup_margin $route_setup_margin
 
-# Case analysis on the scan enable hides the slew of its whole tree from
-# the repair, and four of its pins missed the limit after extraction (runs
-# 04, 07 and 08). The analysis is lifted while the tree is repaired.
-unset_case_analysis [get_ports $scan_en_port]
-repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
-set_case_analysis 0 [get_ports $scan_en_port]
-
 # ------------------------------------------------------------------------------
 # Power recovery
 # ------------------------------------------------------------------------------
@@ -59,6 +52,14 @@ foreach {inst master} $held_masters {
 }
 puts "power recovery held [dict size $held] cells on SRAM paths"
 repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+
+# Case analysis on the scan enable hides the slew of its whole tree from
+# the repair, and four of its pins missed the limit after extraction (runs
+# 04, 07 and 08). The analysis is lifted while the tree is repaired.
+unset_case_analysis [get_ports $scan_en_port]
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+set_case_analysis 0 [get_ports $scan_en_port]
+
 estimate_parasitics -global_routing
 report_stage groute_recovered
 

@@ -240,8 +240,8 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 # endpoints of run 14, and the ECO stage repairs the rest on extraction.
 # Slack beyond the margin goes back for power after the last setup repair,
 # except on the paths to and from the SRAM pins, whose views are typical
-# only.
-set route_setup_margin 15
+# only. At 15 ps, sign-off read +18.3 ps (run 15).
+set route_setup_margin 12
 set route_slew_margin  20
 
 # After detailed routing, the ECO stage repairs hold and setup on the flow's
