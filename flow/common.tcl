@@ -214,3 +214,14 @@ proc write_endpoint_slacks {file} {
     close $table
     puts "[llength $pins] endpoints, [dict size $setup] with setup and [dict size $hold] with hold checks"
 }
+
+# ------------------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------------------
+
+proc route_details {drc_report} {
+    global signal_layers
+    lassign [split $signal_layers -] bottom top
+    detailed_route -output_drc $drc_report -bottom_routing_layer $bottom \
+        -top_routing_layer $top -verbose 1
+}

@@ -77,10 +77,7 @@ dict for {name net} $touched {
 puts "eco: $changed cells new, resized or moved; $rewired nets rewired"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
-set top [lindex [split $signal_layers -] 1]
-detailed_route -output_drc $report_dir/eco_drc.rpt \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top \
-    -verbose 1
+route_details $report_dir/eco_drc.rpt
 check_placement -verbose
 
 # ------------------------------------------------------------------------------

@@ -81,10 +81,7 @@ write_db  $build_dir/5_groute.odb
 # Detailed route
 # ------------------------------------------------------------------------------
 
-set top [lindex [split $signal_layers -] 1]
-detailed_route -output_drc $report_dir/route_drc.rpt \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top \
-    -verbose 1
+route_details $report_dir/route_drc.rpt
 
 check_placement -verbose
 

@@ -35,21 +35,6 @@ proc order_tail_pin {chain} {
     return $bterm
 }
 
-# Removes a cell whose output net has lost its last load, and so on back
-proc order_remove_dead {net} {
-    if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} return
-    set driver [net_driver $net]
-    if {$driver eq ""} return
-    set inst [$driver getInst]
-    if {![regexp {^(BUFx|HB[1-4]xp67|INVx)} [[$inst getMaster] getName]]} return
-    set input [[$inst findITerm A] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    if {$input ne "NULL"} {
-        order_remove_dead $input
-    }
-}
-
 # Flops of a leaf by nearest neighbour, from the one nearest to a point
 proc order_leaf {flops x y} {
     set ordered {}
@@ -210,7 +195,7 @@ foreach name [lsort -unique $old_nets] {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
     set before [llength [$block getInsts]]
-    order_remove_dead $net
+    remove_dead_driver $net {^(BUFx|HB[1-4]xp67|INVx)}
     incr removed [expr {$before - [llength [$block getInsts]]}]
 }
 puts $report [format "leaves: %d of clk_core, %d of clk_cfg" $core_leaves $cfg_leaves]

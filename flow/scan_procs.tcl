@@ -60,3 +60,24 @@ proc safe_end {chain} {
     }
     return $chain
 }
+
+# Removes a cell whose output is read by nothing, and then its drivers
+# alike. With a pattern, only cells whose master matches it go.
+proc remove_dead_driver {net {pattern {}}} {
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} return
+    set driver [net_driver $net]
+    if {$driver eq ""} return
+    set inst [$driver getInst]
+    if {$pattern ne "" && ![regexp $pattern [[$inst getMaster] getName]]} return
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    foreach input $inputs {
+        remove_dead_driver $input $pattern
+    }
+}

@@ -29,24 +29,6 @@ proc port_net {name} {
     return $net
 }
 
-# Removes a cell whose output is read by nothing, and then its drivers alike
-proc remove_dead_driver {net} {
-    if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} return
-    set driver [net_driver $net]
-    if {$driver eq ""} return
-    set inst [$driver getInst]
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend inputs [$iterm getNet]
-        }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    foreach input $inputs {
-        remove_dead_driver $input
-    }
-}
 
 # ------------------------------------------------------------------------------
 # Flops by clock
