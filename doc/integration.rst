@@ -14,16 +14,15 @@ ldpc_dec integration notes
 
 ``ldpc_dec`` is one flat hard block of 280.80 by 226.80 um, with its core
 2.16 um inside the die on every side. The controller places four
-instances. Each instance draws 161.5 mW at the typical corner on the
-workload test (run 13, estimate, since the SRAM power rests on their
+instances. Each instance draws 159.9 mW at the typical corner on the
+workload test (run 15, estimate, since the SRAM power rests on their
 typical-only views and the figures of the block specification, section
-5.3). The figures in these notes come from run 13, whose layout was
-built from a fresh clone of commit 6f27c93 with the signed edge lane and
-the frozen outline, and then taken through the whole sign-off. The clock
-arrivals, port registers and pins are those that ``make measure`` wrote in
-that build. Release 1.1 (run 14, commit b8bdbba) has a byte-identical DEF
-and the same sign-off figures, and differs only in its GDS, whose SRAM
-cells are empty (section 6.1).
+5.3). The timing, power and clock figures in these notes come from run
+15, release 1.2, whose layout was built from a fresh clone of commit
+7c2cc84 and taken through the whole sign-off. The clock arrivals and
+port registers are those that ``make measure`` wrote in that build. The
+outline, pins and straps are those of run 13, which releases 1.1 and 1.2
+keep unchanged, and where a section names run 13 its figures still hold.
 
 1.2 Orientation
 ---------------
@@ -164,7 +163,7 @@ output has settled. The minimum delay of every budget is 0, so the top
 must hold an input until the reference arrival and may see an output move
 right after it. The budgets hold at the slow corner (SS, 0.63 V, 100 C)
 for setup and at the fast corner (FF, 0.77 V, 0 C) for hold. Sign-off of
-run 13 timed the block with the budgets listed below.
+run 15 timed the block with the budgets listed below.
 
 ==================  ======================================  =============  ==============
 interface           ports                                   clock          budget
@@ -200,24 +199,24 @@ from the port as a function of the clock slew there. The register and
 SRAM columns give the earliest early and the latest late arrival. The SRAM
 clock pins, and the late end of the models, rest on the typical-only SRAM
 views and are estimates. The figures come from ``make measure`` on the
-layout of run 13, and the model columns from the timing models of run 13
+layout of run 15, and the model columns from the timing models of run 15
 at a clock slew of 20 ps.
 
 ==========  ======  =========  ===============  ===============  ===============
 clock       corner  reference  registers        SRAMs            model
                     (ps)       (ps)             (ps, estimate)   (ps, estimate)
 ==========  ======  =========  ===============  ===============  ===============
-clk_core    SS      392.5      373.7 to 426.5   428.9 to 491.4   372.9 to 489.3
-clk_core    TT      291.5      276.4 to 317.5   314.0 to 368.0   none written
-clk_core    FF      233.2      218.9 to 256.7   247.9 to 298.1   220.2 to 298.8
-clk_cfg     SS      67.0       64.2 to 69.4     none             62.5 to 66.4
-clk_cfg     TT      49.4       47.7 to 51.2     none             none written
-clk_cfg     FF      39.3       38.0 to 40.6     none             39.0 to 41.0
+clk_core    SS      319.4      301.0 to 367.4   363.8 to 416.4   300.0 to 433.5
+clk_core    TT      237.9      221.2 to 279.2   269.0 to 313.9   none written
+clk_core    FF      191.2      175.5 to 229.1   214.8 to 255.6   176.7 to 270.9
+clk_cfg     SS      96.3       93.4 to 100.3    none             88.5 to 104.7
+clk_cfg     TT      71.0       68.8 to 74.6     none             none written
+clk_cfg     FF      56.3       54.6 to 59.6     none             54.2 to 61.2
 ==========  ======  =========  ===============  ===============  ===============
 
-Sign-off's own extraction put the ``clk_core`` reference at 393.5 ps at
-SS and its worst port register 9.0 ps (SS), 9.5 ps (TT) and 10.3 ps (FF)
-from it, against a limit of 41.7 ps (run 13).
+Sign-off's own extraction put the ``clk_core`` reference at 317.7 ps at
+SS and its worst port register 19.5 ps (SS), 14.9 ps (TT) and 13.8 ps
+(FF) from it, against a limit of 41.7 ps (run 15).
 
 3.3 Port registers
 ------------------
@@ -228,29 +227,29 @@ functional mode times. An output gated by a reset also counts the last
 stage of each reset synchronizer that gates it. The arrivals at these registers are
 listed below, as the mean with the earliest early and the latest late
 arrival in parentheses, all in ps. They come from ``make measure`` on the
-layout of run 13 (``build/flow/reports/layout_measures.txt``).
+layout of run 15 (``build/flow/reports/layout_measures.txt``).
 
 ===============  =====  ==========  =========  ======================  ======================  ======================
 interface        ports  clock       registers  SS                      TT                      FF
 ===============  =====  ==========  =========  ======================  ======================  ======================
-soft input       in     clk_core    66         390.6 (381.1 to 397.8)  289.4 (283.9 to 294.8)  231.0 (226.7 to 235.8)
-soft input       out    clk_core    2          391.9 (384.6 to 399.0)  290.7 (285.4 to 296.0)  232.5 (228.0 to 236.9)
-decoded output   in     clk_core    134        389.9 (380.3 to 401.8)  286.5 (279.0 to 295.9)  226.9 (220.8 to 234.5)
-decoded output   out    clk_core    75         388.8 (379.8 to 399.1)  285.7 (279.4 to 296.0)  226.3 (221.3 to 236.9)
-register port    in     clk_cfg     42         67.0 (64.8 to 69.3)     49.5 (47.8 to 51.1)     39.3 (38.1 to 40.6)
-register port    out    clk_cfg     35         67.0 (64.2 to 69.4)     49.4 (47.7 to 51.2)     39.3 (38.0 to 40.6)
-scan chains      in     clk_core    16         385.8 (375.1 to 399.9)  286.8 (278.8 to 299.0)  229.5 (222.7 to 241.1)
-scan chains      out    clk_core    16         385.8 (375.1 to 399.1)  286.7 (278.7 to 298.4)  229.3 (222.6 to 240.6)
-scan chains      in     clk_cfg     1          66.9 (64.8 to 69.0)     49.4 (48.0 to 50.8)     39.3 (38.3 to 40.3)
-scan chains      out    clk_cfg     1          67.1 (65.1 to 69.2)     49.5 (48.1 to 50.9)     39.4 (38.4 to 40.3)
-resets           in     clk_core    1          384.7 (378.9 to 390.4)  286.0 (282.2 to 289.8)  229.1 (226.2 to 232.0)
-resets           in     clk_cfg     1          65.8 (64.2 to 67.4)     48.8 (47.7 to 49.9)     38.9 (38.1 to 39.7)
+soft input       in     clk_core    66         330.9 (320.9 to 340.2)  248.8 (241.1 to 255.6)  202.3 (196.0 to 207.8)
+soft input       out    clk_core    2          325.5 (312.5 to 338.8)  242.2 (229.4 to 255.3)  194.7 (182.2 to 207.9)
+decoded output   in     clk_core    134        324.9 (315.3 to 344.7)  241.2 (234.2 to 256.4)  193.5 (187.9 to 206.1)
+decoded output   out    clk_core    75         325.8 (312.5 to 337.5)  241.8 (229.4 to 249.7)  193.8 (182.2 to 199.7)
+register port    in     clk_cfg     42         96.3 (93.4 to 99.4)     70.9 (68.8 to 73.2)     56.2 (54.7 to 58.0)
+register port    out    clk_cfg     35         96.3 (93.4 to 99.1)     71.0 (68.9 to 73.0)     56.3 (54.6 to 57.9)
+scan chains      in     clk_core    16         318.0 (302.9 to 338.5)  236.9 (225.4 to 254.8)  190.6 (181.1 to 207.4)
+scan chains      out    clk_core    16         316.8 (302.9 to 336.5)  236.0 (225.4 to 253.1)  189.8 (181.2 to 205.6)
+scan chains      in     clk_cfg     1          96.3 (93.8 to 98.8)     71.0 (69.3 to 72.7)     56.4 (55.2 to 57.6)
+scan chains      out    clk_cfg     1          95.9 (93.5 to 98.3)     70.6 (69.0 to 72.3)     55.9 (54.8 to 57.1)
+resets           in     clk_core    1          328.2 (320.5 to 335.8)  247.6 (242.3 to 252.9)  201.9 (197.8 to 206.0)
+resets           in     clk_cfg     1          96.5 (94.9 to 98.1)     71.2 (70.1 to 72.3)     56.4 (55.6 to 57.2)
 ===============  =====  ==========  =========  ======================  ======================  ======================
 
-Every mean lies within 7.8 ps of its clock's reference. On ``clk_core``
-every group arrives early, the stream registers by 0.7 to 6.9 ps, the scan
-chain ends by 3.7 to 6.7 ps and the reset synchronizer by 4.1 to 7.8 ps.
-On ``clk_cfg`` every mean lies within 1.2 ps of the reference.
+Every mean lies within 11.5 ps of its clock's reference. On ``clk_core``
+the stream registers arrive late by 2.2 to 11.5 ps and the reset
+synchronizer by 8.7 to 10.7 ps, and the scan chain ends early by 0.7 to
+2.6 ps. On ``clk_cfg`` every mean lies within 0.4 ps of the reference.
 ``dec_ready`` has no register of its own and reaches 134 registers of the
 output queue (block specification, section 6). ``scan_en`` and
 ``scan_mode`` reach no register in functional mode, where they are held
@@ -276,20 +275,20 @@ VSS     M9     29.76, 72.96, 116.16, 159.36, 202.56, 245.76          28.35, 85.0
 
 The static drop is held to 3% per rail at the typical corner (0.70 V),
 counted from the feed points. The block's share of it, from sign-off's
-drop check of run 13 on the workload's power, is given below. Both
+drop check of run 15 on the workload's power, is given below. Both
 figures are estimates, since the SRAM power rests on their typical-only
 views.
 
 ======  ===========  ===============  ====================  ====================
 rail    block drop   worst cell at    left to the top       source
 ======  ===========  ===============  ====================  ====================
-VDD     2.08%,       (49.6, 133.1)    0.92%, 6.4 mV         run 13, estimate
-        14.6 mV
-VSS     2.23%,       (58.4, 114.5)    0.77%, 5.4 mV         run 13, estimate
-        15.6 mV
+VDD     2.15%,       (136.5, 184.4)   0.85%, 6.0 mV         run 15, estimate
+        15.0 mV
+VSS     2.37%,       (58.4, 108.5)    0.63%, 4.4 mV         run 15, estimate
+        16.6 mV
 ======  ===========  ===============  ====================  ====================
 
-The controller's grid may therefore add at most 0.92% on VDD and 0.77% on
+The controller's grid may therefore add at most 0.85% on VDD and 0.63% on
 VSS between its bumps and the feed points of each instance, if the cells
 are to stay within 3% in all.
 
@@ -300,25 +299,27 @@ are to stay within 3% in all.
 --------
 
 The block has 17 scan chains. Chains 0 to 15 hold the ``clk_core`` flops,
-1577 or 1578 each, and chain 16 holds the 82 ``clk_cfg`` flops (run 13).
+1577 or 1578 each, and chain 16 holds the 82 ``clk_cfg`` flops (run 15).
+The chains are stitched leaf by leaf of the clock tree, so their order
+follows the tree, not the placement, and it changes with every layout.
 ``scan_in[n]`` and ``scan_out[n]`` are the ends of chain n. In shift mode
 ``scan_en`` and ``scan_mode`` are 1, both clocks run at 10 ns and both
 resets are held at 1, since scan mode would otherwise hand them straight
 to every register. ``scan_en`` also holds every clock gate open. Shift
-mode met setup by 232.8 ps at SS and hold by 12.3 ps at FF (run 13). The
+mode met setup by 159.9 ps at SS and hold by 6.5 ps at FF (run 15). The
 hold figure equals the functional one. Its worst path runs from the port
-``cfg_wdata[3]`` to its register in the register port and touches no
+``cfg_wdata[15]`` to its register in the register port and touches no
 SRAM, so the figure is not an estimate. The hold margins of the paths
 into the SRAMs are at least as large but rest on their typical-only
 views, and are estimates.
 
 In functional use ``scan_en``, ``scan_mode`` and every ``scan_in`` must be
 held at 0, as the functional constraints assume, and ``scan_out`` may be
-left open. Capture mode was not simulated on the netlist (run 13). The
-scan-mode reset bypass was run on the routed netlist only by sign-off's
-gate-level runs of the scan_reset case, which have no cell delays. The
-top's test patterns are therefore the first to exercise capture mode and
-the first to run the bypass with delays.
+left open. Capture mode was not simulated on the netlist (runs 13 to
+15). The scan-mode reset bypass was run on the routed netlist only by
+sign-off's gate-level runs of the scan_reset case, which have no cell
+delays. The top's test patterns are therefore the first to exercise
+capture mode and the first to run the bypass with delays.
 
 5.2 Resets
 ----------
@@ -353,7 +354,7 @@ top tells the four instances apart by their ports.
 The views describe the block as routed and are written from the finished
 layout by ``make views``, into the ``views`` folder of the build. They must
 be written again after every layout run. ``make views-check`` holds them to
-the layout (section 6.4). The views of run 13 were written from its
+the layout (section 6.4). The views of run 15 were written from its
 final layout and passed the check, and the bad-input twin failed on both
 of its inputs.
 
@@ -444,7 +445,7 @@ The models leave out the following, which the top must cover itself:
 * drivers of the input ports,
 * on-chip variation derates, the SRAMs' 10% among them, since the arcs of
   the run 10 models came out the same with and without the block's
-  derates (not repeated on the models of run 13),
+  derates (not repeated on the models of runs 13 to 15),
 * path exceptions given with ``-through`` or ``-to``, which the model
   writer does not carry over, so that such paths are held to the ordinary
   clock relation (the loose bound on the scan chain outputs among them),

@@ -41,3 +41,9 @@ run,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,groute_edges_over_adjusted,route
 13_signed_edge_lane,signoff,58.6,0,12.3,1362,0,302,44463
 14_release_1_1,final,47.0,0,13.3,1362,0,,44463
 14_release_1_1,signoff,58.6,0,12.3,1362,0,0,44463
+15_power_recovery,place,16.8,0,-12.5,,,,42028
+15_power_recovery,cts,22.7,0,5.1,,,,42961
+15_power_recovery,groute,1.1,0,5.4,835,,,43185
+15_power_recovery,eco,10.5,0,6.1,835,0,,43209
+15_power_recovery,final,10.2,0,6.3,835,0,,43209
+15_power_recovery,signoff,16.5,0,6.5,835,0,0,43209
