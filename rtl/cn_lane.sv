@@ -7,9 +7,12 @@ module cn_lane
 (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    clk_history,
   input  logic                    clk_old,
   input  logic                    clk_post,
+  input  logic                    clk_list,
   input  logic                    clk_wait,
+  input  logic                    clk_stream,
   input  logic                    first_iter,
   input  logic [5:0]              offset_c,
   input  logic [SYM_W-1:0]        coef,
@@ -42,7 +45,7 @@ module cn_lane
   logic [MSG_ENTRY_W-1:0] old_history [MSG_LEN-1];
   bank_t                  old_bank;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_history) begin
     old_history[0] <= old_entry;
     for (int e = 1; e < MSG_LEN - 1; e++) begin
       old_history[e] <= old_history[e-1];
@@ -134,8 +137,11 @@ module cn_lane
 
   assign head_key = difference_key(post_entry[0], head_found, first_iter, missing_llr, coef);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_list) begin
     candidate <= difference_key(target, find(target[SYM_W-1:0], old_bank), first_iter, missing_llr, coef);
+  end
+
+  always_ff @(posedge clk) begin
     if (reset) begin
       candidate_valid <= 1'b0;
     end else begin
@@ -171,7 +177,7 @@ module cn_lane
     .next_valid (list_next_valid)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_list) begin
     list <= list_next;
     if (insert_first) begin
       list[0] <= head_key;
@@ -208,14 +214,13 @@ module cn_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (u_select[0]) begin
-      u_entry <= {llr_t'(0), list_next[0][SYM_W-1:0]};
-    end else begin
-      for (int k = 1; k < MSG_LEN; k++) begin
-        if (u_select[k]) begin
-          u_entry <= v_list[POST_ENTRY_W*k +: POST_ENTRY_W];
-        end
+  // The stream gate is open only while some u_select bit is set, so the
+  // register needs no hold.
+  always_ff @(posedge clk_stream) begin
+    u_entry <= {llr_t'(0), list_next[0][SYM_W-1:0]};
+    for (int k = 1; k < MSG_LEN; k++) begin
+      if (u_select[k]) begin
+        u_entry <= v_list[POST_ENTRY_W*k +: POST_ENTRY_W];
       end
     end
   end

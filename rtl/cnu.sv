@@ -39,12 +39,14 @@ module cnu
   localparam int OUTPUT    = 51;
   localparam int NEW       = 52;
   localparam int ECN_DELAY = 2;
+  localparam int ECN_WINDOW = 9;
 
   // at_cycle[n] is set while some check is at slot cycle n
   logic [NEW:1] slot_age;
   logic [NEW:0] at_cycle;
+  logic         clk_unit;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (reset) begin
       slot_age <= '0;
     end else begin
@@ -53,6 +55,48 @@ module cnu
   end
 
   assign at_cycle = {slot_age, slot_start};
+
+  // ----------------------------------------------------------------------------
+  // Gate windows
+  // ----------------------------------------------------------------------------
+
+  // Each window register is set one cycle ahead, while some check is one
+  // cycle short of the window. Windows that start at cycle 0 also take
+  // slot_start, which has no earlier cycle.
+  localparam int NETWORK_GATES = DEGREE - 2;
+
+  logic                     unit_open;
+  logic                     history_open;
+  logic                     list_open;
+  logic                     stream_open;
+  logic [NETWORK_GATES-1:0] network_open;
+  logic                     message_open;
+  logic                     update_open;
+  logic                     group_open;
+
+  always_ff @(posedge clk_unit) begin
+    if (reset) begin
+      unit_open    <= 1'b0;
+      history_open <= 1'b0;
+      list_open    <= 1'b0;
+      stream_open  <= 1'b0;
+      network_open <= '0;
+      message_open <= 1'b0;
+      update_open  <= 1'b0;
+      group_open   <= 1'b0;
+    end else begin
+      unit_open    <= |at_cycle[NEW-1:0];
+      history_open <= |at_cycle[OLD_BANK-2:0];
+      list_open    <= |at_cycle[WAIT-2:LOOKUP];
+      stream_open  <= |at_cycle[WAIT+MSG_LEN-2:WAIT-1];
+      for (int n = 0; n < NETWORK_GATES; n++) begin
+        network_open[n] <= |at_cycle[NETWORK+ECN_WINDOW+ECN_DELAY*n-2 -: ECN_WINDOW];
+      end
+      message_open <= |at_cycle[MESSAGE+MSG_LEN-2:MESSAGE-1];
+      update_open  <= |at_cycle[OUTPUT-2:MESSAGE];
+      group_open   <= |at_cycle[OUTPUT-2:GROUP-1];
+    end
+  end
 
   // ----------------------------------------------------------------------------
   // Check parameters
@@ -67,7 +111,7 @@ module cnu
   logic [1:0] layer_wait;
   logic [1:0] layer_post;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (slot_start) begin
       first_start <= first_iter;
       layer_start <= layer;
@@ -88,38 +132,38 @@ module cnu
   // Clock gates
   // ----------------------------------------------------------------------------
 
-  logic                clk_old;
-  logic                clk_wait;
-  logic                clk_load;
-  logic                clk_out;
-  logic [DEGREE-1:0]   clk_post;
+  logic                     clk_history;
+  logic                     clk_old;
+  logic [DEGREE-1:0]        clk_post;
+  logic                     clk_list;
+  logic                     clk_wait;
+  logic                     clk_stream;
+  logic [NETWORK_GATES-1:0] clk_network;
+  logic                     clk_load;
+  logic                     clk_message;
+  logic                     clk_update;
+  logic                     clk_group;
+  logic                     clk_out;
+
+  clock_gate u_gate_unit (
+    .clk         (clk),
+    .enable      (slot_start | unit_open | reset),
+    .test_enable (scan_en),
+    .gated_clk   (clk_unit)
+  );
+
+  clock_gate u_gate_history (
+    .clk         (clk),
+    .enable      (slot_start | history_open | reset),
+    .test_enable (scan_en),
+    .gated_clk   (clk_history)
+  );
 
   clock_gate u_gate_old (
     .clk         (clk),
     .enable      (at_cycle[OLD_BANK] | reset),
     .test_enable (scan_en),
     .gated_clk   (clk_old)
-  );
-
-  clock_gate u_gate_wait (
-    .clk         (clk),
-    .enable      (at_cycle[WAIT] | reset),
-    .test_enable (scan_en),
-    .gated_clk   (clk_wait)
-  );
-
-  clock_gate u_gate_load (
-    .clk         (clk),
-    .enable      (at_cycle[LOAD] | reset),
-    .test_enable (scan_en),
-    .gated_clk   (clk_load)
-  );
-
-  clock_gate u_gate_out (
-    .clk         (clk),
-    .enable      (at_cycle[OUTPUT] | reset),
-    .test_enable (scan_en),
-    .gated_clk   (clk_out)
   );
 
   for (genvar j = 0; j < DEGREE; j++) begin : g_gate_post
@@ -131,6 +175,71 @@ module cnu
     );
   end
 
+  clock_gate u_gate_list (
+    .clk         (clk),
+    .enable      (list_open | reset),
+    .test_enable (scan_en),
+    .gated_clk   (clk_list)
+  );
+
+  clock_gate u_gate_wait (
+    .clk         (clk),
+    .enable      (at_cycle[WAIT] | reset),
+    .test_enable (scan_en),
+    .gated_clk   (clk_wait)
+  );
+
+  clock_gate u_gate_stream (
+    .clk         (clk),
+    .enable      (stream_open | reset),
+    .test_enable (scan_en),
+    .gated_clk   (clk_stream)
+  );
+
+  for (genvar n = 0; n < NETWORK_GATES; n++) begin : g_gate_network
+    clock_gate u_gate_network (
+      .clk         (clk),
+      .enable      (network_open[n] | reset),
+      .test_enable (scan_en),
+      .gated_clk   (clk_network[n])
+    );
+  end
+
+  clock_gate u_gate_load (
+    .clk         (clk),
+    .enable      (at_cycle[LOAD] | reset),
+    .test_enable (scan_en),
+    .gated_clk   (clk_load)
+  );
+
+  clock_gate u_gate_message (
+    .clk         (clk),
+    .enable      (message_open | reset),
+    .test_enable (scan_en),
+    .gated_clk   (clk_message)
+  );
+
+  clock_gate u_gate_update (
+    .clk         (clk),
+    .enable      (update_open | reset),
+    .test_enable (scan_en),
+    .gated_clk   (clk_update)
+  );
+
+  clock_gate u_gate_group (
+    .clk         (clk),
+    .enable      (group_open | reset),
+    .test_enable (scan_en),
+    .gated_clk   (clk_group)
+  );
+
+  clock_gate u_gate_out (
+    .clk         (clk),
+    .enable      (at_cycle[OUTPUT] | reset),
+    .test_enable (scan_en),
+    .gated_clk   (clk_out)
+  );
+
   // ----------------------------------------------------------------------------
   // Edge lanes
   // ----------------------------------------------------------------------------
@@ -141,11 +250,14 @@ module cnu
 
   for (genvar j = 0; j < DEGREE; j++) begin : g_cn_lane
     cn_lane u_cn_lane (
-      .clk           (clk),
+      .clk           (clk_unit),
       .reset         (reset),
+      .clk_history   (clk_history),
       .clk_old       (clk_old),
       .clk_post      (clk_post[j]),
+      .clk_list      (clk_list),
       .clk_wait      (clk_wait),
+      .clk_stream    (clk_stream),
       .first_iter    (first_lookup),
       .offset_c      (offset_c),
       .coef          (ldpc_code_pkg::EDGE_COEF[layer_lookup][j]),
@@ -183,16 +295,18 @@ module cnu
     logic [POST_ENTRY_W-1:0] late_u;
 
     delay_line #(
-      .WIDTH (POST_ENTRY_W),
-      .DEPTH (ECN_DELAY * (k - 1))
+      .WIDTH   (POST_ENTRY_W),
+      .DEPTH   (ECN_DELAY * (k - 1)),
+      .WINDOWS (NETWORK_GATES),
+      .FIRST   (0)
     ) u_delay (
-      .clk      (clk),
-      .in_data  (u_entry[k]),
-      .out_data (late_u)
+      .clk_window (clk_network),
+      .in_data    (u_entry[k]),
+      .out_data   (late_u)
     );
 
     ecn u_ecn (
-      .clk       (clk),
+      .clk       (clk_network[k-1]),
       .reset     (reset),
       .start     (at_cycle[NETWORK + ECN_DELAY * (k - 1)]),
       .a_entry   (late_u),
@@ -206,16 +320,18 @@ module cnu
     logic [POST_ENTRY_W-1:0] late_u;
 
     delay_line #(
-      .WIDTH (POST_ENTRY_W),
-      .DEPTH (ECN_DELAY * (DEGREE - 2 - k))
+      .WIDTH   (POST_ENTRY_W),
+      .DEPTH   (ECN_DELAY * (DEGREE - 2 - k)),
+      .WINDOWS (NETWORK_GATES),
+      .FIRST   (0)
     ) u_delay (
-      .clk      (clk),
-      .in_data  (u_entry[k]),
-      .out_data (late_u)
+      .clk_window (clk_network),
+      .in_data    (u_entry[k]),
+      .out_data   (late_u)
     );
 
     ecn u_ecn (
-      .clk       (clk),
+      .clk       (clk_network[DEGREE-2-k]),
       .reset     (reset),
       .start     (at_cycle[NETWORK + ECN_DELAY * (DEGREE - 2 - k)]),
       .a_entry   (late_u),
@@ -230,25 +346,29 @@ module cnu
     logic [POST_ENTRY_W-1:0] late_backward;
 
     delay_line #(
-      .WIDTH (POST_ENTRY_W),
-      .DEPTH (ECN_DELAY * (DEGREE - 2 - j))
+      .WIDTH   (POST_ENTRY_W),
+      .DEPTH   (ECN_DELAY * (DEGREE - 2 - j)),
+      .WINDOWS (NETWORK_GATES),
+      .FIRST   (j - 1)
     ) u_delay_forward (
-      .clk      (clk),
-      .in_data  (forward[j-1]),
-      .out_data (late_forward)
+      .clk_window (clk_network),
+      .in_data    (forward[j-1]),
+      .out_data   (late_forward)
     );
 
     delay_line #(
-      .WIDTH (POST_ENTRY_W),
-      .DEPTH (ECN_DELAY * (j - 1))
+      .WIDTH   (POST_ENTRY_W),
+      .DEPTH   (ECN_DELAY * (j - 1)),
+      .WINDOWS (NETWORK_GATES),
+      .FIRST   (DEGREE - 2 - j)
     ) u_delay_backward (
-      .clk      (clk),
-      .in_data  (backward[j+1]),
-      .out_data (late_backward)
+      .clk_window (clk_network),
+      .in_data    (backward[j+1]),
+      .out_data   (late_backward)
     );
 
     ecn u_ecn (
-      .clk       (clk),
+      .clk       (clk_network[NETWORK_GATES-1]),
       .reset     (reset),
       .start     (at_cycle[MERGE]),
       .a_entry   (late_forward),
@@ -269,9 +389,12 @@ module cnu
 
   for (genvar j = 0; j < DEGREE; j++) begin : g_post_lane
     post_lane u_post_lane (
-      .clk          (clk),
+      .clk          (clk_unit),
       .reset        (reset),
       .clk_load     (clk_load),
+      .clk_message  (clk_message),
+      .clk_update   (clk_update),
+      .clk_group    (clk_group),
       .clk_out      (clk_out),
       .w_valid      (|at_cycle[MESSAGE+MSG_LEN-1:MESSAGE]),
       .w_first      (at_cycle[MESSAGE]),

@@ -13,6 +13,7 @@ module hd_dump
   input  logic                               request_error,
   input  logic [7:0]                         request_status,
   output logic                               idle,
+  output logic                               reading,
   output logic                               banks_free,
 
   // bank reads, two cycles ahead of the macro
@@ -107,7 +108,8 @@ module hd_dump
     end
   end
 
-  assign idle = state == IDLE;
+  assign idle    = state == IDLE;
+  assign reading = state == DUMP;
 
   // ----------------------------------------------------------------------------
   // Read positions: column and position within the column of each stream

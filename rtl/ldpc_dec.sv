@@ -309,6 +309,7 @@ module ldpc_dec
   logic [4:0]                iterations;
   logic                      dump_idle;
   logic                      dump_banks_free;
+  logic                      dump_reading;
   logic                      dump_request;
   logic                      dump_error;
   logic [7:0]                dump_status;
@@ -416,6 +417,7 @@ module ldpc_dec
     .clk        (clk_banks),
     .reset      (reset_core),
     .enable     (bank_enable[0]),
+    .low_only   (dump_read[0]),
     .write      (bank_write[0]),
     .address    (bank_address[0]),
     .write_data (bank_write_data[0]),
@@ -426,6 +428,7 @@ module ldpc_dec
     .clk        (clk_banks),
     .reset      (reset_core),
     .enable     (bank_enable[1]),
+    .low_only   (dump_read[1]),
     .write      (bank_write[1]),
     .address    (bank_address[1]),
     .write_data (bank_write_data[1]),
@@ -436,6 +439,7 @@ module ldpc_dec
     .clk        (clk_banks),
     .reset      (reset_core),
     .enable     (bank_enable[2]),
+    .low_only   (dump_read[2]),
     .write      (bank_write[2]),
     .address    (bank_address[2]),
     .write_data (bank_write_data[2]),
@@ -446,6 +450,7 @@ module ldpc_dec
     .clk        (clk_banks),
     .reset      (reset_core),
     .enable     (bank_enable[3]),
+    .low_only   (dump_read[3]),
     .write      (bank_write[3]),
     .address    (bank_address[3]),
     .write_data (bank_write_data[3]),
@@ -540,6 +545,7 @@ module ldpc_dec
     .request_error  (dump_error),
     .request_status (dump_status),
     .idle           (dump_idle),
+    .reading        (dump_reading),
     .banks_free     (dump_banks_free),
     .bank_read      (dump_read),
     .bank_address   (dump_address),
@@ -578,7 +584,7 @@ module ldpc_dec
   // ----------------------------------------------------------------------------
   assign gate_active[GATE_SOFT]      = soft_active;
   assign gate_active[GATE_INTRINSIC] = fill_start | fill_busy | fill_done;
-  assign gate_active[GATE_BANKS]     = bank_active | fill_busy;
+  assign gate_active[GATE_BANKS]     = bank_active | fill_busy | dump_reading;
   assign gate_active[GATE_CMSG]      = cmsg_active;
   assign gate_active[GATE_OUTPUT]    = dump_request | ~dump_idle | dump_banks_free | out_active;
 

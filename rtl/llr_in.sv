@@ -161,6 +161,14 @@ module llr_in (
 
   assign take_beat = beat_in & ~held;
 
+  // The 24-bit field starts at nibble pair read_start of the 32-nibble ring,
+  // so it touches the even word for pairs 0 to 7 and 14 to 15 (those wrap)
+  // and the odd word for pairs 6 to 15.
+  logic [1:0] read_words;
+
+  assign read_words[0] = read_start <= 4'd7 || read_start >= 4'd14;
+  assign read_words[1] = read_start >= 4'd6;
+
   always_ff @(posedge clk_soft) begin
     if (take_beat) begin
       write_data_q <= data_q;
@@ -178,7 +186,7 @@ module llr_in (
         logic write_hit;
         logic read_hit;
         write_hit   = store && (m / 2 == int'(load_slot)) && (m % 2 == int'(beat_count[0]));
-        read_hit    = read_enable && (m / 2 == int'(read_slot));
+        read_hit    = read_enable && (m / 2 == int'(read_slot)) && read_words[m % 2];
         enable_q[m] <= write_hit | read_hit;
         write_q[m]  <= write_hit;
       end

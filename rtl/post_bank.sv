@@ -8,6 +8,7 @@ module post_bank
   input  logic                   clk,
   input  logic                   reset,
   input  logic                   enable,
+  input  logic                   low_only,
   input  logic                   write,
   input  logic [7:0]             address,
   input  logic [POST_LIST_W-1:0] write_data,
@@ -18,6 +19,7 @@ module post_bank
   localparam int MACRO_W = 128;
 
   logic               enable_q;
+  logic               enable_high_q;
   logic               write_q;
   logic [7:0]         address_q;
   logic [MACRO_W-1:0] read_lo;
@@ -28,11 +30,13 @@ module post_bank
   // ----------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (reset) begin
-      enable_q <= 1'b0;
-      write_q  <= 1'b0;
+      enable_q      <= 1'b0;
+      enable_high_q <= 1'b0;
+      write_q       <= 1'b0;
     end else begin
-      enable_q <= enable;
-      write_q  <= write;
+      enable_q      <= enable;
+      enable_high_q <= enable & ~low_only;
+      write_q       <= write;
     end
   end
 
@@ -43,6 +47,8 @@ module post_bank
   // ----------------------------------------------------------------------------
   // Macros: entries 0 to 5 low, 6 to 11 high
   // ----------------------------------------------------------------------------
+
+  // A dump read needs P[0] alone, so it leaves the high macro deselected.
   sram_256x128 u_ram_lo (
     .clk          (clk),
     .chip_enable  (enable_q),
@@ -54,7 +60,7 @@ module post_bank
 
   sram_256x128 u_ram_hi (
     .clk          (clk),
-    .chip_enable  (enable_q),
+    .chip_enable  (enable_high_q),
     .write_enable (write_q),
     .address      (address_q),
     .write_data   ({{(MACRO_W - HALF_W){1'b0}}, write_data[POST_LIST_W-1:HALF_W]}),

@@ -8,6 +8,9 @@ module post_lane
   input  logic                    clk,
   input  logic                    reset,
   input  logic                    clk_load,
+  input  logic                    clk_message,
+  input  logic                    clk_update,
+  input  logic                    clk_group,
   input  logic                    clk_out,
   input  logic                    w_valid,
   input  logic                    w_first,
@@ -109,11 +112,11 @@ module post_lane
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The message gate is open only while w_valid is set, so the matches
+  // need no enable.
+  always_ff @(posedge clk_message) begin
     candidate <= {sum_t'(message_llr) + sum_t'(variable_llr), message_sym};
-    if (w_valid) begin
-      matched <= (w_first ? '0 : matched) | hit;
-    end
+    matched   <= (w_first ? '0 : matched) | hit;
     if (w_last) begin
       shift     <= {1'b0, message_llr} + {1'b0, offset_c};
       keep_hard <= work_hard;
@@ -189,7 +192,7 @@ module post_lane
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_group) begin
     merge_keys  <= group_sorted;
     merge_valid <= group_sorted_valid;
   end
@@ -243,7 +246,7 @@ module post_lane
     .next_valid (list_next_valid)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_update) begin
     list <= list_next;
     if (reset) begin
       list_valid <= '0;

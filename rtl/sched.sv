@@ -243,7 +243,7 @@ module sched
   end
 
   assign decoding    = state != IDLE && state != SETTLE;
-  assign bank_active = state == FILL || state == DECODE || state == DRAIN || state == DUMP;
+  assign bank_active = state == FILL || state == DECODE || state == DRAIN;
   assign cmsg_active = state == DECODE || state == DRAIN;
 
   // ----------------------------------------------------------------------------
