@@ -25,6 +25,14 @@ module cn_lane_tb;
   localparam int U_AT     = 23;
   localparam int SPAN     = 37;
 
+  // gate windows, first and last slot cycle
+  localparam int HISTORY_FIRST = 0;
+  localparam int HISTORY_LAST  = 6;
+  localparam int LIST_FIRST    = 11;
+  localparam int LIST_LAST     = 21;
+  localparam int STREAM_FIRST  = 22;
+  localparam int STREAM_LAST   = 29;
+
   parameter string VECTORS = "tests/cases/units/cn_lane.hex";
 
   // ----------------------------------------------------------------------------
@@ -33,12 +41,18 @@ module cn_lane_tb;
 
   logic                    clk;
   logic                    reset;
+  logic                    history_enable;
   logic                    old_enable;
   logic                    post_enable;
+  logic                    list_enable;
   logic                    wait_enable;
+  logic                    stream_enable;
+  logic                    clk_history;
   logic                    clk_old;
   logic                    clk_post;
+  logic                    clk_list;
   logic                    clk_wait;
+  logic                    clk_stream;
   logic                    first_iter;
   logic [5:0]              offset_c;
   logic [SYM_W-1:0]        coef;
@@ -56,6 +70,13 @@ module cn_lane_tb;
     forever #(HALF) clk = ~clk;
   end
 
+  clock_gate u_gate_history (
+    .clk         (clk),
+    .enable      (history_enable | reset),
+    .test_enable (1'b0),
+    .gated_clk   (clk_history)
+  );
+
   clock_gate u_gate_old (
     .clk         (clk),
     .enable      (old_enable | reset),
@@ -70,6 +91,13 @@ module cn_lane_tb;
     .gated_clk   (clk_post)
   );
 
+  clock_gate u_gate_list (
+    .clk         (clk),
+    .enable      (list_enable | reset),
+    .test_enable (1'b0),
+    .gated_clk   (clk_list)
+  );
+
   clock_gate u_gate_wait (
     .clk         (clk),
     .enable      (wait_enable | reset),
@@ -77,12 +105,22 @@ module cn_lane_tb;
     .gated_clk   (clk_wait)
   );
 
+  clock_gate u_gate_stream (
+    .clk         (clk),
+    .enable      (stream_enable | reset),
+    .test_enable (1'b0),
+    .gated_clk   (clk_stream)
+  );
+
   cn_lane u_cn_lane (
     .clk           (clk),
     .reset         (reset),
+    .clk_history   (clk_history),
     .clk_old       (clk_old),
     .clk_post      (clk_post),
+    .clk_list      (clk_list),
     .clk_wait      (clk_wait),
+    .clk_stream    (clk_stream),
     .first_iter    (first_iter),
     .offset_c      (offset_c),
     .coef          (coef),
@@ -149,16 +187,19 @@ module cn_lane_tb;
     end
     last_cycle = start_cycle[cases-1] + SPAN;
 
-    errors        = 0;
-    u_checked     = 0;
-    lists_checked = 0;
-    reset         = 1'b1;
-    old_enable    = 1'b0;
-    post_enable   = 1'b0;
-    wait_enable   = 1'b0;
-    insert_first  = 1'b0;
-    lookup_select = '0;
-    u_select      = '0;
+    errors         = 0;
+    u_checked      = 0;
+    lists_checked  = 0;
+    reset          = 1'b1;
+    history_enable = 1'b0;
+    old_enable     = 1'b0;
+    post_enable    = 1'b0;
+    list_enable    = 1'b0;
+    wait_enable    = 1'b0;
+    stream_enable  = 1'b0;
+    insert_first   = 1'b0;
+    lookup_select  = '0;
+    u_select       = '0;
     repeat (3) @(posedge clk);
 
     first_open = 0;
@@ -169,23 +210,29 @@ module cn_lane_tb;
       end
 
       // inputs of this cycle, junk where no slot drives them
-      reset         = 1'b0;
-      old_enable    = 1'b0;
-      post_enable   = 1'b0;
-      wait_enable   = 1'b0;
-      insert_first  = 1'b0;
-      lookup_select = '0;
-      u_select      = '0;
-      old_entry     = MSG_ENTRY_W'($urandom);
-      post_list     = POST_LIST_W'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
-      first_iter    = 1'($urandom);
-      offset_c      = 6'($urandom);
-      coef          = SYM_W'($urandom);
+      reset          = 1'b0;
+      history_enable = 1'b0;
+      old_enable     = 1'b0;
+      post_enable    = 1'b0;
+      list_enable    = 1'b0;
+      wait_enable    = 1'b0;
+      stream_enable  = 1'b0;
+      insert_first   = 1'b0;
+      lookup_select  = '0;
+      u_select       = '0;
+      old_entry      = MSG_ENTRY_W'($urandom);
+      post_list      = POST_LIST_W'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
+      first_iter     = 1'($urandom);
+      offset_c       = 6'($urandom);
+      coef           = SYM_W'($urandom);
       for (int i = first_open; i < cases && start_cycle[i] <= cycle; i++) begin
         int n;
         n = cycle - start_cycle[i];
         if (n < MSG_LEN) begin
           old_entry = MSG_ENTRY_W'(field(i, 13 + n));
+        end
+        if (n >= HISTORY_FIRST && n <= HISTORY_LAST) begin
+          history_enable = 1'b1;
         end
         if (n == OLD_BANK) begin
           old_enable = 1'b1;
@@ -193,6 +240,9 @@ module cn_lane_tb;
         if (n == post_cycle[i]) begin
           post_enable = 1'b1;
           post_list   = pack(i, 1);
+        end
+        if (n >= LIST_FIRST && n <= LIST_LAST) begin
+          list_enable = 1'b1;
         end
         if (n >= INSERT && n < INSERT + POST_LEN - 1) begin
           first_iter = field(i, 0)[12];
@@ -208,6 +258,9 @@ module cn_lane_tb;
         end
         if (n >= WAIT && n < WAIT + MSG_LEN) begin
           u_select[n - WAIT] = 1'b1;
+        end
+        if (n >= STREAM_FIRST && n <= STREAM_LAST) begin
+          stream_enable = 1'b1;
         end
       end
 

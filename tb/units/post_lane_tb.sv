@@ -25,6 +25,14 @@ module post_lane_tb;
   localparam int HELD   = 52;
   localparam int SPAN   = 66;
 
+  // gate windows, first and last slot cycle
+  localparam int MESSAGE_FIRST = 39;
+  localparam int MESSAGE_LAST  = 46;
+  localparam int UPDATE_FIRST  = 40;
+  localparam int UPDATE_LAST   = 50;
+  localparam int GROUP_FIRST   = 47;
+  localparam int GROUP_LAST    = 50;
+
   parameter string VECTORS = "tests/cases/units/post_lane.hex";
 
   // ----------------------------------------------------------------------------
@@ -34,8 +42,14 @@ module post_lane_tb;
   logic                    clk;
   logic                    reset;
   logic                    load_enable;
+  logic                    message_enable;
+  logic                    update_enable;
+  logic                    group_enable;
   logic                    out_enable;
   logic                    clk_load;
+  logic                    clk_message;
+  logic                    clk_update;
+  logic                    clk_group;
   logic                    clk_out;
   logic                    w_valid;
   logic                    w_first;
@@ -63,6 +77,27 @@ module post_lane_tb;
     .gated_clk   (clk_load)
   );
 
+  clock_gate u_gate_message (
+    .clk         (clk),
+    .enable      (message_enable | reset),
+    .test_enable (1'b0),
+    .gated_clk   (clk_message)
+  );
+
+  clock_gate u_gate_update (
+    .clk         (clk),
+    .enable      (update_enable | reset),
+    .test_enable (1'b0),
+    .gated_clk   (clk_update)
+  );
+
+  clock_gate u_gate_group (
+    .clk         (clk),
+    .enable      (group_enable | reset),
+    .test_enable (1'b0),
+    .gated_clk   (clk_group)
+  );
+
   clock_gate u_gate_out (
     .clk         (clk),
     .enable      (out_enable | reset),
@@ -74,6 +109,9 @@ module post_lane_tb;
     .clk          (clk),
     .reset        (reset),
     .clk_load     (clk_load),
+    .clk_message  (clk_message),
+    .clk_update   (clk_update),
+    .clk_group    (clk_group),
     .clk_out      (clk_out),
     .w_valid      (w_valid),
     .w_first      (w_first),
@@ -146,6 +184,9 @@ module post_lane_tb;
     lists_checked    = 0;
     reset            = 1'b1;
     load_enable      = 1'b0;
+    message_enable   = 1'b0;
+    update_enable    = 1'b0;
+    group_enable     = 1'b0;
     out_enable       = 1'b0;
     w_valid          = 1'b0;
     w_first          = 1'b0;
@@ -161,19 +202,22 @@ module post_lane_tb;
       end
 
       // inputs of this cycle, junk where no slot drives them
-      reset        = 1'b0;
-      load_enable  = 1'b0;
-      out_enable   = 1'b0;
-      w_valid      = 1'b0;
-      w_first      = 1'b0;
-      w_last       = 1'b0;
-      group_select = '0;
-      v_list       = POST_LIST_W'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
-      v_hard       = SYM_W'($urandom);
-      w_entry      = POST_ENTRY_W'($urandom);
-      offset_v     = 6'($urandom);
-      offset_c     = 6'($urandom);
-      coef_inv     = SYM_W'($urandom);
+      reset          = 1'b0;
+      load_enable    = 1'b0;
+      message_enable = 1'b0;
+      update_enable  = 1'b0;
+      group_enable   = 1'b0;
+      out_enable     = 1'b0;
+      w_valid        = 1'b0;
+      w_first        = 1'b0;
+      w_last         = 1'b0;
+      group_select   = '0;
+      v_list         = POST_LIST_W'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
+      v_hard         = SYM_W'($urandom);
+      w_entry        = POST_ENTRY_W'($urandom);
+      offset_v       = 6'($urandom);
+      offset_c       = 6'($urandom);
+      coef_inv       = SYM_W'($urandom);
       for (int i = first_open; i < cases && start_cycle[i] <= cycle; i++) begin
         int n;
         n = cycle - start_cycle[i];
@@ -197,6 +241,15 @@ module post_lane_tb;
         end
         if (n >= GROUP && n < GROUP + 4) begin
           group_select = 4'(1 << (n - GROUP));
+        end
+        if (n >= MESSAGE_FIRST && n <= MESSAGE_LAST) begin
+          message_enable = 1'b1;
+        end
+        if (n >= UPDATE_FIRST && n <= UPDATE_LAST) begin
+          update_enable = 1'b1;
+        end
+        if (n >= GROUP_FIRST && n <= GROUP_LAST) begin
+          group_enable = 1'b1;
         end
         if (n == OUTPUT) begin
           out_enable = 1'b1;
