@@ -178,11 +178,11 @@ include tests/netlist/netlist.mk
 
 # Each check has a twin that feeds it a bad input and passes only when the
 # check fails on it.
-OWN_CHECKS     := schedule-check floorplan-final scan-flush reset-x \
+OWN_CHECKS     := schedule-check floorplan-final scan-flush reset-x idle-clock \
                   measure views-check activity-check activity-survivors spend
 OWN_CHECKS_BAD := schedule-check-bad floorplan-final-bad \
-                  scan-flush-bad reset-x-bad measure-bad views-check-bad activity-check-bad \
-                  activity-survivors-bad spend-bad
+                  scan-flush-bad reset-x-bad idle-clock-bad measure-bad views-check-bad \
+                  activity-check-bad activity-survivors-bad spend-bad
 
 .PHONY: own-checks own-checks-bad schedule-check schedule-check-bad \
         floorplan-final floorplan-final-bad activity-check activity-check-bad \

@@ -12,6 +12,11 @@ close-gate   Enable and test enable of the first clock gate in front of
 float-output The cell that drives an output port takes its input from a new
              net that nothing drives, so the port is unknown in a
              four-state run.
+open-gates   The enable of every clock gate under a scope is tied high, so
+             that the registers behind them clock in every cycle.
+float-enable The enable of the first clock gate in front of registers
+             comes from a new net that nothing drives, so that the gated
+             clock is unknown in a four-state run.
 """
 
 import argparse
@@ -21,6 +26,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
 import scan_chains  # noqa: E402
+from clock_nets import REGISTER  # noqa: E402
 
 
 def statement_span(text, instance):
@@ -61,29 +67,58 @@ def swap_si(netlist, text, first, second):
     return text, f"SI of {chains[first]} (chain {first}) and {chains[second]} (chain {second}) swapped"
 
 
-def clocked_flops(netlist, net, depth=0):
+def clocked_flops(netlist, net, any_register=False, depth=0):
     count = 0
     for instance, pin in netlist.loads.get(net, []):
         if instance == "<port>" or depth > 32:
             continue
         kind = netlist.kind(instance)
-        if kind == "scan_flop" and pin == "CLK":
+        if pin == "CLK" and (kind == "scan_flop" or any_register and REGISTER.match(netlist.masters[instance])):
             count += 1
         elif kind in ("buffer", "inverter") and pin == "A":
-            count += clocked_flops(netlist, netlist.pins[instance].get("Y", ""), depth + 1)
+            count += clocked_flops(netlist, netlist.pins[instance].get("Y", ""), any_register, depth + 1)
     return count
 
 
-def close_gate(netlist, text):
+def first_gate(netlist, any_register=False):
     for instance in sorted(netlist.masters):
         if netlist.kind(instance) != "clock_gate":
             continue
-        flops = clocked_flops(netlist, netlist.pins[instance].get("GCLK", ""))
+        flops = clocked_flops(netlist, netlist.pins[instance].get("GCLK", ""), any_register)
         if flops:
-            text = rewire(text, instance, "ENA", "1'b0")
-            text = rewire(text, instance, "SE", "1'b0")
-            return text, f"clock gate {instance} in front of {flops} scan flops held closed"
-    raise SystemExit("make_bad: no clock gate in front of scan flops")
+            return instance, flops
+    raise SystemExit("make_bad: no clock gate in front of " + ("registers" if any_register else "scan flops"))
+
+
+def close_gate(netlist, text):
+    instance, flops = first_gate(netlist)
+    text = rewire(text, instance, "ENA", "1'b0")
+    text = rewire(text, instance, "SE", "1'b0")
+    return text, f"clock gate {instance} in front of {flops} scan flops held closed"
+
+
+def open_gates(netlist, text, scope):
+    prefix = scope.rstrip(".") + "."
+    gates = [instance for instance in sorted(netlist.masters)
+             if netlist.kind(instance) == "clock_gate" and instance.lstrip("\\").startswith(prefix)]
+    if not gates:
+        raise SystemExit(f"make_bad: no clock gate under {scope}")
+    registers = 0
+    for instance in gates:
+        text = rewire(text, instance, "ENA", "1'b1")
+        registers += clocked_flops(netlist, netlist.pins[instance].get("GCLK", ""), any_register=True)
+    return text, f"{len(gates)} clock gates under {scope} held open, in front of {registers} registers"
+
+
+def add_floating_net(text, name):
+    return re.sub(r"^(\s*wire\s)", f" wire {name};\n\\1", text, count=1, flags=re.M)
+
+
+def float_enable(netlist, text):
+    instance, registers = first_gate(netlist, any_register=True)
+    text = rewire(text, instance, "ENA", "clock_enable_floating")
+    text = add_floating_net(text, "clock_enable_floating")
+    return text, f"enable of clock gate {instance} in front of {registers} registers left undriven"
 
 
 def float_output(netlist, text, port):
@@ -96,17 +131,18 @@ def float_output(netlist, text, port):
         raise SystemExit(f"make_bad: {instance} drives {port} with {len(inputs)} inputs, expected one")
     floating = f"{port}_floating"
     text = rewire(text, instance, inputs[0], floating)
-    text = re.sub(r"^(\s*wire\s)", f" wire {floating};\n\\1", text, count=1, flags=re.M)
+    text = add_floating_net(text, floating)
     return text, f"input {inputs[0]} of {instance}, which drives {port}, left undriven"
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("fault", choices=("swap-si", "close-gate", "float-output"))
+    parser.add_argument("fault", choices=("swap-si", "close-gate", "float-output", "open-gates", "float-enable"))
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--chains", default="3,5", help="the two chains of swap-si (3,5)")
     parser.add_argument("--port", default="llr_ready", help="the output of float-output (llr_ready)")
+    parser.add_argument("--scope", default="g_cnu[0].u_cnu", help="the instance of open-gates (g_cnu[0].u_cnu)")
     arguments = parser.parse_args()
 
     try:
@@ -121,6 +157,10 @@ def main():
         text, change = swap_si(netlist, text, first, second)
     elif arguments.fault == "close-gate":
         text, change = close_gate(netlist, text)
+    elif arguments.fault == "open-gates":
+        text, change = open_gates(netlist, text, arguments.scope)
+    elif arguments.fault == "float-enable":
+        text, change = float_enable(netlist, text)
     else:
         text, change = float_output(netlist, text, arguments.port)
 

@@ -1,5 +1,5 @@
 # ==============================================================================
-# netlist.mk : scan shift and reset checks of the routed netlist
+# netlist.mk : scan shift, reset and idle clock checks of the routed netlist
 # ==============================================================================
 
 BUILD_DIR      ?= build/flow
@@ -18,7 +18,7 @@ RAM_MODELS   := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models
 SCAN_SOURCES := tb/netlist/scan_flops.v $(RAM_MODELS) tb/models/ICGx2_ASAP7_75t_R.v \
                 tb/models/AO22x1_ASAP7_75t_L.v tb/netlist/scan_flush_tb.sv
 
-.PHONY: scan-flush scan-flush-bad reset-x reset-x-bad
+.PHONY: scan-flush scan-flush-bad reset-x reset-x-bad idle-clock idle-clock-bad
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -123,3 +123,63 @@ reset-x-bad:
 	$(call reset_x_prepare,$(CHECK_DIR)/bad/float_llr_ready.v,$(CHECK_DIR)/bad/reset)
 	@! { $(call reset_x_run,$(CHECK_DIR)/bad/reset); }
 	grep -q 'RESET X FAIL: llr_ready unknown' $(CHECK_DIR)/bad/reset/run.log
+
+# ------------------------------------------------------------------------------
+# Clock edges while idle
+# ------------------------------------------------------------------------------
+
+IDLE_SCRIPTS      := tests/netlist/clock_nets.py tests/netlist/cell_models.py scripts/scan_chains.py
+IDLE_GROUP_LEVELS ?= 2
+IDLE_BAD_SCOPE    ?= g_cnu[0].u_cnu
+
+# Four-state run in functional mode with the kit's models of every cell. The
+# edge counters and the cell models are written again only when the netlist,
+# the kit's models or the scripts change.
+# $(call idle_clock_prepare,NETLIST,DIR)
+define idle_clock_prepare
+$(call require_inputs,idle-clock,$(1))
+mkdir -p $(2)
+@sha256sum $(1) $(IDLE_SCRIPTS) $(KIT_CELL_DIR)/*.v > $(2)/sources.new
+@if cmp -s $(2)/sources.new $(2)/sources.sum && test -s $(2)/cells.v && test -s $(2)/pins.f; then \
+	echo "idle-clock: clock nets and cell models are current"; rm $(2)/sources.new; \
+else \
+	rm -f $(2)/sources.sum; \
+	$(PYTHON) tests/netlist/cell_models.py --kit $(KIT_CELL_DIR) --output $(2)/cells.v && \
+	$(PYTHON) tests/netlist/clock_nets.py $(1) --counters $(2)/clock_nets.sv --table $(2)/clock_pins.txt \
+		--plusargs $(2)/pins.f && \
+	mv $(2)/sources.new $(2)/sources.sum; \
+fi
+@{ printf '%s\n' $(abspath $(RAM_MODELS) $(2)/cells.v $(1) tb/netlist/idle_clock_tb.sv $(2)/clock_nets.sv); \
+	cat $(2)/pins.f; echo +levels=$(IDLE_GROUP_LEVELS); } > $(2)/files.f
+endef
+
+# $(call idle_clock_run,DIR)
+define idle_clock_run
+status=0; $(call run_four_state,$(1)/files.f,idle_clock_tb,$(1)/run.log,$(CHECK_TIMEOUT)) || status=$$?; \
+	grep -v -e 'warning:' $(1)/run.log; \
+	test $$status != 124 || echo "idle-clock: stopped after $(CHECK_TIMEOUT) s"; \
+	test $$status = 0 && test "$$(grep -v -e 'warning:' $(1)/run.log | tail -n 1 | cut -d: -f1)" = "IDLE CLOCK PASS"
+endef
+
+idle-clock:
+	$(call idle_clock_prepare,$(ROUTED_NETLIST),$(CHECK_DIR)/idle)
+	@$(call idle_clock_run,$(CHECK_DIR)/idle)
+
+# Two faults: the clock gates of the check-node unit held open, whose
+# registers must all be counted, and one gate enable left undriven, which
+# must show as unknown clock pins.
+idle-clock-bad:
+	mkdir -p $(CHECK_DIR)/bad
+	$(PYTHON) tests/netlist/make_bad.py open-gates --scope '$(IDLE_BAD_SCOPE)' $(ROUTED_NETLIST) \
+		$(CHECK_DIR)/bad/open_gates.v > $(CHECK_DIR)/bad/open_gates.txt
+	@cat $(CHECK_DIR)/bad/open_gates.txt
+	$(call idle_clock_prepare,$(CHECK_DIR)/bad/open_gates.v,$(CHECK_DIR)/bad/idle_open)
+	@! { $(call idle_clock_run,$(CHECK_DIR)/bad/idle_open); }
+	@behind=$$(sed -n 's/.* in front of \([0-9]*\) registers.*/\1/p' $(CHECK_DIR)/bad/open_gates.txt); \
+	clocked=$$(sed -n 's/.*IDLE CLOCK FAIL: \([0-9]*\) of [0-9]* registers.*/\1/p' $(CHECK_DIR)/bad/idle_open/run.log); \
+	echo "idle-clock-bad: $$clocked registers clocked, $$behind of them behind the opened gates at least"; \
+	test -n "$$behind" && test -n "$$clocked" && test "$$clocked" -ge "$$behind"
+	$(PYTHON) tests/netlist/make_bad.py float-enable $(ROUTED_NETLIST) $(CHECK_DIR)/bad/float_enable.v
+	$(call idle_clock_prepare,$(CHECK_DIR)/bad/float_enable.v,$(CHECK_DIR)/bad/idle_float)
+	@! { $(call idle_clock_run,$(CHECK_DIR)/bad/idle_float); }
+	grep -q 'IDLE CLOCK FAIL: [0-9]* clock pins unknown' $(CHECK_DIR)/bad/idle_float/run.log
