@@ -214,7 +214,10 @@ ACTIVITY_BUILD := build/activity
 activity-check:
 	BUILD=$(ACTIVITY_BUILD) tests/activity/run.sh
 
-# A message-store gate held open at rest, and one extra read of a message macro
+# A message-store gate held open at rest, one extra read of a message macro,
+# a network gate opened a cycle early, a fill read of both soft-input macros,
+# the bank gate open while the dump waits, the list gate open when idle and a
+# stale clock table
 activity-check-bad:
 	! BUILD=$(ACTIVITY_BUILD) tests/activity/run.sh -p gate framing
 	grep -q '^plant: u_gate_cmsg' $(ACTIVITY_BUILD)/plant_gate/framing.log
@@ -223,6 +226,25 @@ activity-check-bad:
 	! BUILD=$(ACTIVITY_BUILD) tests/activity/run.sh -p select framing
 	grep -q '^plant: u_cmsg_mem.u_ram_3' $(ACTIVITY_BUILD)/plant_select/framing.log
 	grep -q 'FAIL.*codeword 1: u_cmsg_mem.u_ram_3 has [0-9]* reads' $(ACTIVITY_BUILD)/plant_select/framing.log
+	! BUILD=$(ACTIVITY_BUILD) tests/activity/run.sh -p network framing
+	grep -q '^plant: g_cnu\[0\].u_cnu.g_gate_network\[0\]' $(ACTIVITY_BUILD)/plant_network/framing.log
+	grep -q 'FAIL.*g_gate_network\[0\].u_gate_network passed the edge of core cycle [0-9]* outside its window' \
+		$(ACTIVITY_BUILD)/plant_network/framing.log
+	! BUILD=$(ACTIVITY_BUILD) tests/activity/run.sh -p soft framing
+	grep -q '^plant: u_llr_in.u_soft_ram_1' $(ACTIVITY_BUILD)/plant_soft/framing.log
+	grep -q 'FAIL.*codeword 0: .*words [0-9]* and [0-9]*' $(ACTIVITY_BUILD)/plant_soft/framing.log
+	grep -q 'FAIL.*codeword 0: u_llr_in.u_soft_ram_1 has 601 reads in the fill' $(ACTIVITY_BUILD)/plant_soft/framing.log
+	! BUILD=$(ACTIVITY_BUILD) tests/activity/run.sh -p banks dump_wait
+	grep -q '^plant: u_gate_banks' $(ACTIVITY_BUILD)/plant_banks/dump_wait.log
+	grep -q 'FAIL.*u_gate_banks passed the edge of core cycle [0-9]* while the dump waited' \
+		$(ACTIVITY_BUILD)/plant_banks/dump_wait.log
+	! BUILD=$(ACTIVITY_BUILD) tests/activity/run.sh -p idle framing
+	grep -q '^plant: g_cnu\[0\].u_cnu.u_gate_list' $(ACTIVITY_BUILD)/plant_idle/framing.log
+	grep -q 'FAIL.*idle window from core cycle [0-9]*: [0-9]* of [0-9]* register bits took a clock edge' \
+		$(ACTIVITY_BUILD)/plant_idle/framing.log
+	mkdir -p $(ACTIVITY_BUILD)
+	sed '2s/[0-9]*$$/0/' tests/cases/activity/clock_bits.txt > $(ACTIVITY_BUILD)/stale_clock_bits.txt
+	! $(PYTHON) scripts/clock_bits.py --check $(ACTIVITY_BUILD)/stale_clock_bits.txt
 
 # The power-only mutant survivors of the sign-off's draw, applied by hand
 activity-survivors:

@@ -33,7 +33,11 @@ module activity_tb;
   localparam logic [7:0] REG_OFFSET_C = 8'h04;
 
   // selects of a codeword
-  localparam int SOFT_FILL_READS  = 960;
+  localparam int SOFT_SYMBOLS     = 960;
+  localparam int SOFT_WORDS       = 360;
+  localparam int SOFT_MACRO_READS = 600;
+  localparam int SYMBOL_BITS      = 24;
+  localparam int WORD_BITS        = 64;
   localparam int BANK_FILL_WRITES = 240;
   localparam int BANK_DUMP_READS  = 240;
   localparam int CHECKS_PER_LAYER = 48;
@@ -68,6 +72,37 @@ module activity_tb;
   localparam int POST_FIRST   = 8;
   localparam int POST_LAST    = 10;
   localparam int CNU_GATES    = SLOT_GATES + DEGREE;
+
+  // check-node unit gates open for a window of slot cycles
+  localparam int NETWORK_GATES  = 8;
+  localparam int WINDOW_GATES   = 7 + NETWORK_GATES;
+  localparam int WINDOW_NETWORK = 4;
+  localparam int WINDOW_FIRST [WINDOW_GATES] = '{0, 0, 11, 22, 23, 25, 27, 29, 31, 33, 35, 37, 39, 40, 47};
+  localparam int WINDOW_LAST  [WINDOW_GATES] = '{52, 6, 21, 29, 31, 33, 35, 37, 39, 41, 43, 45, 46, 50, 50};
+
+  // Release 1.2 has none of the window gates, so the testbench is built
+  // without their references where the RTL lacks them.
+`ifdef ACTIVITY_NO_WINDOW_GATES
+  localparam bit UNIT_GATES = 1'b0;
+`else
+  localparam bit UNIT_GATES = 1'b1;
+`endif
+
+  // u_gate_banks during a dump wait: closed from three drain cycles, three
+  // of hold and two of registered select and enable after the decoding, and
+  // allowed in the last cycles before the output macro is read out
+  localparam int BANKS_CLOSE   = 8;
+  localparam int BANKS_RELEASE = 3;
+
+  // clocks of the idle window
+  localparam int CLOCK_CORE   = 0;
+  localparam int CLOCK_CFG    = 1;
+  localparam int CLOCK_TOP    = 2;
+  localparam int CLOCK_UNIT   = CLOCK_TOP + GATES;
+  localparam int UNIT_CLOCKS  = CNU_GATES + WINDOW_GATES;
+  localparam int CLOCKS       = CLOCK_UNIT + CNU_UNITS * UNIT_CLOCKS;
+  localparam int IDLE_CYCLES  = 1000;
+  localparam int IDLE_PERCENT = 10;
 
   // ==========================================================================
   // Design under test
@@ -134,7 +169,7 @@ module activity_tb;
   real         core_low        = 0.417;
   real         core_drive      = 0.208;
   int          failures        = 0;
-  int          report_limit    = 40;
+  int          report_limit    = 5;
   bit          finished        = 1'b0;
   bit          checks_on       = 1'b0;
   longint      core_cycle      = 0;
@@ -149,9 +184,20 @@ module activity_tb;
     return random_state;
   endfunction
 
+  // Each kind of failure, its numbers left out, is reported a few times,
+  // so that a flood of one kind does not hide the others.
+  int kind_reports [string];
+
   function automatic void fail(string message);
+    string kind;
     failures++;
-    if (failures <= report_limit)
+    kind = message;
+    for (int i = 0; i < kind.len(); i++)
+      if (kind[i] >= "0" && kind[i] <= "9")
+        kind[i] = "#";
+    if (!kind_reports.exists(kind))
+      kind_reports[kind] = 0;
+    if (++kind_reports[kind] <= report_limit)
       $display("ACTIVITY FAIL at core cycle %0d: %s", core_cycle, message);
   endfunction
 
@@ -486,6 +532,9 @@ module activity_tb;
   logic [MACROS-1:0] macro_write = '0;
   logic [GATES-1:0]  gate_edge   = '0;
   logic [CNU_UNITS-1:0][CNU_GATES-1:0] cnu_gate_edge = '0;
+  logic [CNU_UNITS-1:0][WINDOW_GATES-1:0] window_edge = '0;
+  logic              core_edge   = 1'b0;
+  int                soft_word [4];
 
 `define ACTIVITY_MACRO(INDEX, PATH) \
   always @(posedge PATH.u_macro.clk) \
@@ -518,6 +567,21 @@ module activity_tb;
 
 `undef ACTIVITY_MACRO
 
+  // word of each soft-input read, even words in the even macro of a slot
+`define ACTIVITY_SOFT_WORD(INDEX, PATH) \
+  always @(posedge PATH.u_macro.clk) \
+    if (PATH.u_macro.ce_in === 1'b1 && PATH.u_macro.we_in !== 1'b1) \
+      soft_word[INDEX] = 2 * int'(PATH.u_macro.addr_in) + INDEX % 2;
+
+  `ACTIVITY_SOFT_WORD(0, dut.u_llr_in.u_soft_ram_0)
+  `ACTIVITY_SOFT_WORD(1, dut.u_llr_in.u_soft_ram_1)
+  `ACTIVITY_SOFT_WORD(2, dut.u_llr_in.u_soft_ram_2)
+  `ACTIVITY_SOFT_WORD(3, dut.u_llr_in.u_soft_ram_3)
+
+`undef ACTIVITY_SOFT_WORD
+
+  always @(posedge clk_core) core_edge = 1'b1;
+
   always @(posedge dut.u_gate_soft.gated_clk)      gate_edge[GATE_SOFT]      = 1'b1;
   always @(posedge dut.u_gate_intrinsic.gated_clk) gate_edge[GATE_INTRINSIC] = 1'b1;
   always @(posedge dut.u_gate_banks.gated_clk)     gate_edge[GATE_BANKS]     = 1'b1;
@@ -536,6 +600,22 @@ module activity_tb;
       always @(posedge dut.g_cnu[u].u_cnu.g_gate_post[j].u_gate_post.gated_clk)
         cnu_gate_edge[u][SLOT_GATES + j] = 1'b1;
     end
+
+`ifndef ACTIVITY_NO_WINDOW_GATES
+    begin : g_window
+      always @(posedge dut.g_cnu[u].u_cnu.u_gate_unit.gated_clk)    window_edge[u][0]  = 1'b1;
+      always @(posedge dut.g_cnu[u].u_cnu.u_gate_history.gated_clk) window_edge[u][1]  = 1'b1;
+      always @(posedge dut.g_cnu[u].u_cnu.u_gate_list.gated_clk)    window_edge[u][2]  = 1'b1;
+      always @(posedge dut.g_cnu[u].u_cnu.u_gate_stream.gated_clk)  window_edge[u][3]  = 1'b1;
+      always @(posedge dut.g_cnu[u].u_cnu.u_gate_message.gated_clk) window_edge[u][12] = 1'b1;
+      always @(posedge dut.g_cnu[u].u_cnu.u_gate_update.gated_clk)  window_edge[u][13] = 1'b1;
+      always @(posedge dut.g_cnu[u].u_cnu.u_gate_group.gated_clk)   window_edge[u][14] = 1'b1;
+      for (genvar n = 0; n < NETWORK_GATES; n++) begin : g_network
+        always @(posedge dut.g_cnu[u].u_cnu.g_gate_network[n].u_gate_network.gated_clk)
+          window_edge[u][WINDOW_NETWORK + n] = 1'b1;
+      end
+    end
+`endif
   end
 
   function automatic string macro_name(int index);
@@ -565,8 +645,55 @@ module activity_tb;
       1:       return $sformatf("g_cnu[%0d].u_cnu.u_gate_wait", u);
       2:       return $sformatf("g_cnu[%0d].u_cnu.u_gate_load", u);
       3:       return $sformatf("g_cnu[%0d].u_cnu.u_gate_out", u);
-      default: return $sformatf("g_cnu[%0d].u_cnu.g_gate_post[%0d]", u, g - SLOT_GATES);
+      default: return $sformatf("g_cnu[%0d].u_cnu.g_gate_post[%0d].u_gate_post", u, g - SLOT_GATES);
     endcase
+  endfunction
+
+  function automatic string window_gate_name(int u, int w);
+    case (w)
+      0:       return $sformatf("g_cnu[%0d].u_cnu.u_gate_unit", u);
+      1:       return $sformatf("g_cnu[%0d].u_cnu.u_gate_history", u);
+      2:       return $sformatf("g_cnu[%0d].u_cnu.u_gate_list", u);
+      3:       return $sformatf("g_cnu[%0d].u_cnu.u_gate_stream", u);
+      12:      return $sformatf("g_cnu[%0d].u_cnu.u_gate_message", u);
+      13:      return $sformatf("g_cnu[%0d].u_cnu.u_gate_update", u);
+      14:      return $sformatf("g_cnu[%0d].u_cnu.u_gate_group", u);
+      default: return $sformatf("g_cnu[%0d].u_cnu.g_gate_network[%0d].u_gate_network", u, w - WINDOW_NETWORK);
+    endcase
+  endfunction
+
+  // clock nets by the hierarchical names of the clock table
+  function automatic string clock_name(int c);
+    int u;
+    int g;
+    if (c == CLOCK_CORE)
+      return "clk_core";
+    if (c == CLOCK_CFG)
+      return "clk_cfg";
+    if (c < CLOCK_UNIT)
+      return {gate_name(c - CLOCK_TOP), ".gated_clk"};
+    u = (c - CLOCK_UNIT) / UNIT_CLOCKS;
+    g = (c - CLOCK_UNIT) % UNIT_CLOCKS;
+    if (g < CNU_GATES)
+      return {cnu_gate_name(u, g), ".gated_clk"};
+    return {window_gate_name(u, g - CNU_GATES), ".gated_clk"};
+  endfunction
+
+  // edge of clock c in this cycle (clk_cfg is counted apart)
+  function automatic bit clock_edge(int c);
+    int u;
+    int g;
+    if (c == CLOCK_CORE)
+      return core_edge;
+    if (c == CLOCK_CFG)
+      return 1'b0;
+    if (c < CLOCK_UNIT)
+      return gate_edge[c - CLOCK_TOP];
+    u = (c - CLOCK_UNIT) / UNIT_CLOCKS;
+    g = (c - CLOCK_UNIT) % UNIT_CLOCKS;
+    if (g < CNU_GATES)
+      return cnu_gate_edge[u][g];
+    return window_edge[u][g - CNU_GATES];
   endfunction
 
   // ==========================================================================
@@ -582,6 +709,7 @@ module activity_tb;
   longint last_message_select = -1000;
   longint last_hd_select      = -1000;
   longint last_dec_valid      = -1000;
+  longint last_slot_start     = -1000;
 
   // A codeword opens with the first soft-input read of its fill and closes
   // with its 90th hard-decision write, when every select of it is made.
@@ -590,9 +718,13 @@ module activity_tb;
   int         codeword_reads      [MACROS];
   int         codeword_writes     [MACROS];
   int         codeword_gate_edges [CNU_GATES];
+  int         codeword_symbols = 0;
+  int         whole_reads     [SOFT_WORDS];
+  int         across_reads    [SOFT_WORDS];
   int         soft_writes     [4];
   int         soft_expected   [4];
   int         hd_reads        = 0;
+  int         hd_writes       = 0;
   int         hd_frames_held  = 0;
   bit         scan_before     = 1'b0;
   int         in_beat         = 0;
@@ -613,6 +745,7 @@ module activity_tb;
   longint scan_edges_seen   = 0;
   longint dump_wait_cycles  = 0;
   longint slot_gate_edges   = 0;
+  longint window_gate_edges = 0;
 
   function automatic void clear_codeword();
     codeword_open   = 1'b0;
@@ -623,6 +756,11 @@ module activity_tb;
     end
     foreach (codeword_gate_edges[g])
       codeword_gate_edges[g] = 0;
+    codeword_symbols = 0;
+    foreach (whole_reads[w]) begin
+      whole_reads[w]  = 0;
+      across_reads[w] = 0;
+    end
   endfunction
 
   function automatic void clear_accounting();
@@ -632,6 +770,7 @@ module activity_tb;
       soft_expected[s] = 0;
     end
     hd_reads        = 0;
+    hd_writes       = 0;
     hd_frames_held  = 0;
     in_beat         = 0;
     frames_in       = 0;
@@ -650,6 +789,69 @@ module activity_tb;
     for (int l = 0; l < layers; l++)
       total += EDGES_IN_BANK[l % 4][bank];
     return total;
+  endfunction
+
+  // symbols that lie wholly in word w, and whether one crosses from w to w + 1
+  function automatic int symbols_within(int w);
+    int count;
+    count = 0;
+    for (int i = (WORD_BITS * w) / SYMBOL_BITS; i <= (WORD_BITS * w + WORD_BITS - 1) / SYMBOL_BITS; i++)
+      if (SYMBOL_BITS * i >= WORD_BITS * w && SYMBOL_BITS * i + SYMBOL_BITS - 1 <= WORD_BITS * w + WORD_BITS - 1)
+        count++;
+    return count;
+  endfunction
+
+  function automatic bit symbol_across(int w);
+    return w >= 0 && w < SOFT_WORDS - 1 && (WORD_BITS * (w + 1)) % SYMBOL_BITS != 0;
+  endfunction
+
+  // A fill read is one symbol, for which it selects the macro of each word
+  // that holds its bits. Words are counted against the symbols they hold,
+  // since the read order of the fill is not given.
+  function automatic void check_soft_read(logic [3:0] reads);
+    int slot;
+    int first;
+    int second;
+    if (reads[1:0] != '0 && reads[3:2] != '0) begin
+      fail($sformatf("codeword %0d: one soft-input read selects macros of both slots", codewords_checked));
+      return;
+    end
+    slot = (reads[3:2] != '0) ? 1 : 0;
+    codeword_symbols++;
+    if (reads[2 * slot] && reads[2 * slot + 1]) begin
+      first  = (soft_word[2 * slot] < soft_word[2 * slot + 1]) ? soft_word[2 * slot] : soft_word[2 * slot + 1];
+      second = (soft_word[2 * slot] < soft_word[2 * slot + 1]) ? soft_word[2 * slot + 1] : soft_word[2 * slot];
+      if (second != first + 1 || !symbol_across(first))
+        fail($sformatf("codeword %0d: a soft-input read selects words %0d and %0d, which hold no symbol together",
+                       codewords_checked, first, second));
+      else if (++across_reads[first] > 1)
+        fail($sformatf("codeword %0d: the symbol across words %0d and %0d is read %0d times",
+                       codewords_checked, first, second, across_reads[first]));
+    end else begin
+      first = reads[2 * slot] ? soft_word[2 * slot] : soft_word[2 * slot + 1];
+      if (first < 0 || first >= SOFT_WORDS)
+        fail($sformatf("codeword %0d: a soft-input read of word %0d, outside the frame", codewords_checked, first));
+      else if (++whole_reads[first] > symbols_within(first))
+        fail($sformatf("codeword %0d: word %0d is read alone %0d times, for %0d symbols that lie wholly in it",
+                       codewords_checked, first, whole_reads[first], symbols_within(first)));
+    end
+  endfunction
+
+  // every symbol of the fill read once
+  function automatic void check_fill_symbols();
+    int wrong;
+    int first;
+    wrong = 0;
+    first = -1;
+    for (int w = 0; w < SOFT_WORDS; w++)
+      if (whole_reads[w] != symbols_within(w) || across_reads[w] != int'(symbol_across(w))) begin
+        wrong++;
+        if (first < 0)
+          first = w;
+      end
+    if (codeword_symbols != SOFT_SYMBOLS || wrong > 0)
+      fail($sformatf("codeword %0d: %0d soft-input reads for %0d symbols, %0d words read other than their symbols ask, the first word %0d",
+                     codewords_checked, codeword_symbols, SOFT_SYMBOLS, wrong, first));
   endfunction
 
   function automatic void check_count(int m, int reads, int writes);
@@ -682,10 +884,11 @@ module activity_tb;
     // soft input of one slot
     slot = (codeword_reads[MACRO_SOFT + 2] + codeword_reads[MACRO_SOFT + 3] > 0) ? 1 : 0;
     for (int s = 0; s < 4; s++)
-      if (codeword_reads[MACRO_SOFT + s] != ((s / 2 == slot) ? SOFT_FILL_READS : 0))
+      if (codeword_reads[MACRO_SOFT + s] != ((s / 2 == slot) ? SOFT_MACRO_READS : 0))
         fail($sformatf("codeword %0d: %s has %0d reads in the fill, expected %0d for slot %0d",
                        codewords_checked, macro_name(MACRO_SOFT + s), codeword_reads[MACRO_SOFT + s],
-                       (s / 2 == slot) ? SOFT_FILL_READS : 0, slot));
+                       (s / 2 == slot) ? SOFT_MACRO_READS : 0, slot));
+    check_fill_symbols();
 
     // layers from the message writes
     layers = codeword_writes[MACRO_CMSG] / MESSAGE_WORDS;
@@ -701,7 +904,7 @@ module activity_tb;
     for (int b = 0; b < 4; b++) begin
       edges = CHECKS_PER_LAYER * edges_in(b, layers);
       check_count(MACRO_POST + 2 * b, edges + BANK_DUMP_READS, BANK_FILL_WRITES + edges);
-      check_count(MACRO_POST + 2 * b + 1, edges + BANK_DUMP_READS, BANK_FILL_WRITES + edges);
+      check_count(MACRO_POST + 2 * b + 1, edges, BANK_FILL_WRITES + edges);
     end
     check_count(MACRO_HD, 0, HD_WORDS);
 
@@ -736,8 +939,6 @@ module activity_tb;
   endfunction
 
   function automatic void account_selects();
-    int soft_reads;
-
     // port beats, taken at the next edge
     if (llr_valid === 1'b1 && llr_ready === 1'b1) begin
       if (in_beat < IN_FRAME_BEATS)
@@ -755,13 +956,11 @@ module activity_tb;
     // A fill read after a complete fill opens the next codeword, closing
     // the last one if its dump never ended.
     if (macro_read[MACRO_SOFT +: 4] != '0) begin
-      soft_reads = 0;
-      for (int s = 0; s < 4; s++)
-        soft_reads += codeword_reads[MACRO_SOFT + s];
-      if (codeword_open && soft_reads >= 2 * SOFT_FILL_READS)
+      if (codeword_open && codeword_symbols >= SOFT_SYMBOLS)
         close_codeword();
       codeword_open  = 1'b1;
       last_soft_read = core_cycle;
+      check_soft_read(macro_read[MACRO_SOFT +: 4]);
     end
 
     for (int m = 0; m < MACROS; m++) begin
@@ -792,6 +991,7 @@ module activity_tb;
               last_fill_write = core_cycle;
           end else begin
             last_hd_select = core_cycle;
+            hd_writes++;
             if (codeword_writes[MACRO_HD] == HD_WORDS) begin
               hd_frames_held++;
               close_codeword();
@@ -865,9 +1065,11 @@ module activity_tb;
     longint edge_cycle;
 
     since_core_rise = rst_core_n ? since_core_rise + 1 : 0;
+    if (slot_start_now != '0)
+      last_slot_start = core_cycle;
     decoded = codeword_open && codeword_decode && codeword_writes[MACRO_HD] < HD_WORDS;
-    waiting = decoded && codeword_writes[MACRO_HD] == 0 && hd_frames_held > 0 &&
-              latest(last_message_select, last_bank_select) < core_cycle - GATE_BEHIND[GATE_BANKS];
+    waiting = decoded && codeword_writes[MACRO_HD] == 0 && hd_writes > hd_reads &&
+              latest(latest(last_message_select, last_bank_select), last_slot_start) < core_cycle - BANKS_CLOSE;
     if (waiting)
       dump_wait_cycles++;
     quiet_history   = {quiet_history[HISTORY-2:0],
@@ -882,16 +1084,35 @@ module activity_tb;
     for (int g = 0; g < GATES; g++) begin
       ahead      = GATE_AHEAD[g];
       edge_cycle = core_cycle - ahead;
-      if (!gate_history[g][ahead] || (quiet_history & ((64'd1 << (ahead + 1)) - 64'd1)) != '0 ||
-          last_work(g) >= edge_cycle - GATE_BEHIND[g])
+      if (!gate_history[g][ahead] || (quiet_history & ((64'd1 << (ahead + 1)) - 64'd1)) != '0)
         continue;
-      if (g == GATE_BANKS && waiting_history[ahead])
+
+      // The wait must also go on for a few cycles after the edge, because
+      // the dump may open the gate as the output macro's last read is made.
+      if (g == GATE_BANKS && waiting_history[ahead] && waiting_history[ahead - BANKS_RELEASE])
         fail($sformatf("u_gate_banks passed the edge of core cycle %0d while the dump waited for the output macro",
                        edge_cycle));
-      else if (!((g == GATE_BANKS || g == GATE_OUTPUT) && decode_history[ahead]))
+      else if (last_work(g) < edge_cycle - GATE_BEHIND[g] &&
+               !((g == GATE_BANKS || g == GATE_OUTPUT) && decode_history[ahead]))
         fail($sformatf("%s passed the edge of core cycle %0d with its unit idle", gate_name(g), edge_cycle));
     end
     gate_checks++;
+  endfunction
+
+  // A window gate passes the edge that ends cycle c of a check for every c
+  // from its first to its last slot cycle, and no other edge.
+  function automatic void check_windows(int u);
+    bit expected;
+    for (int w = 0; w < WINDOW_GATES; w++) begin
+      expected = |(slot_history[u] >> (WINDOW_FIRST[w] + 1) &
+                   ((64'd1 << (WINDOW_LAST[w] - WINDOW_FIRST[w] + 1)) - 64'd1));
+      if (window_edge[u][w] && !expected)
+        fail($sformatf("%s passed the edge of core cycle %0d outside its window", window_gate_name(u, w), core_cycle));
+      else if (!window_edge[u][w] && expected)
+        fail($sformatf("%s held the edge of core cycle %0d inside its window", window_gate_name(u, w), core_cycle));
+      if (window_edge[u][w])
+        window_gate_edges++;
+    end
   endfunction
 
   // A check-node gate passes an edge only at its slot cycle of a check of
@@ -905,6 +1126,8 @@ module activity_tb;
         slot_history[u] = '0;
         continue;
       end
+      if (UNIT_GATES)
+        check_windows(u);
       for (int g = 0; g < CNU_GATES; g++) begin
         if (!cnu_gate_edge[u][g])
           continue;
@@ -925,6 +1148,122 @@ module activity_tb;
   endfunction
 
   // ==========================================================================
+  // Idle clocks
+  // ==========================================================================
+
+  string  clock_table = "tests/cases/activity/clock_bits.txt";
+  int     clock_bits  [CLOCKS];
+  bit     clock_listed [CLOCKS];
+  longint idle_edges  [CLOCKS];
+  longint idle_first  = -1;
+  longint idle_last   = -1;
+  bit     idle_checked = 1'b0;
+
+  // Every clock net of the table must be one that the testbench observes,
+  // and every observed clock must be in the table.
+  task automatic load_clock_table();
+    int    fd;
+    int    line_number;
+    int    bits;
+    int    found;
+    string line;
+    string name;
+    string unlisted;
+    string absent;
+
+    foreach (clock_bits[c]) begin
+      clock_bits[c]   = 0;
+      clock_listed[c] = 1'b0;
+    end
+    fd = $fopen(clock_table, "r");
+    if (fd == 0)
+      abort_run($sformatf("clock table %s is missing", clock_table));
+    line_number = 0;
+    while ($fgets(line, fd) != 0) begin
+      line_number++;
+      if (line_number == 1) begin
+        if (line.substr(0, 14) != "// generated by")
+          fail($sformatf("%s does not name its generator on its first line", clock_table));
+        continue;
+      end
+      if ($sscanf(line, "%s %d", name, bits) != 2 || bits < 0) begin
+        fail($sformatf("%s line %0d is not a clock and a bit count", clock_table, line_number));
+        continue;
+      end
+      found = -1;
+      for (int c = 0; c < CLOCKS; c++)
+        if (clock_name(c) == name)
+          found = c;
+      if (found < 0 || clock_listed[found])
+        fail($sformatf("clock %s of the clock table is not observed by the testbench", name));
+      else begin
+        clock_bits[found]   = bits;
+        clock_listed[found] = 1'b1;
+      end
+    end
+    $fclose(fd);
+
+    unlisted = "";
+    absent   = "";
+    for (int c = 0; c < CLOCKS; c++) begin
+      if (!clock_listed[c])
+        unlisted = {unlisted, " ", clock_name(c)};
+      if (!UNIT_GATES && c >= CLOCK_UNIT && (c - CLOCK_UNIT) % UNIT_CLOCKS >= CNU_GATES)
+        absent = {absent, " ", clock_name(c)};
+    end
+    if (unlisted != "")
+      fail($sformatf("clocks of the testbench missing from the clock table:%s", unlisted));
+    if (absent != "")
+      fail($sformatf("clocks that cannot be observed, since the RTL has no such gate:%s", absent));
+  endtask
+
+  function automatic void count_idle_edges();
+    if (core_cycle < idle_first || core_cycle > idle_last)
+      return;
+    for (int c = 0; c < CLOCKS; c++)
+      if (clock_edge(c))
+        idle_edges[c]++;
+  endfunction
+
+  always @(posedge clk_cfg)
+    if (core_cycle >= idle_first && core_cycle <= idle_last)
+      idle_edges[CLOCK_CFG]++;
+
+  // At most a tenth of the registers may take a clock edge in a window of
+  // idle cycles after the last frame, the scan_en pulse and the gate hold.
+  task automatic idle_window();
+    longint total;
+    longint clocked;
+    string  clocks;
+
+    core_align();
+    foreach (idle_edges[c])
+      idle_edges[c] = 0;
+    idle_first = core_cycle + 1;
+    idle_last  = core_cycle + IDLE_CYCLES;
+    repeat (IDLE_CYCLES + 1) core_tick();
+
+    total   = 0;
+    clocked = 0;
+    clocks  = "";
+    for (int c = 0; c < CLOCKS; c++) begin
+      total += clock_bits[c];
+      if (idle_edges[c] > 0) begin
+        clocked += clock_bits[c];
+        clocks = {clocks, $sformatf(" %s (%0d bits, %0d edges)", clock_name(c), clock_bits[c], idle_edges[c])};
+      end
+    end
+    $display("checked: idle window of %0d cycles from core cycle %0d, %0d of %0d register bits clocked:%s",
+             IDLE_CYCLES, idle_first, clocked, total, clocks);
+    if (total == 0)
+      fail("the clock table gives no register bits");
+    else if (clocked * 100 > total * IDLE_PERCENT)
+      fail($sformatf("idle window from core cycle %0d: %0d of %0d register bits took a clock edge, more than %0d%%",
+                     idle_first, clocked, total, IDLE_PERCENT));
+    idle_checked = 1'b1;
+  endtask
+
+  // ==========================================================================
   // Reset and scan rules
   // ==========================================================================
 
@@ -934,10 +1273,14 @@ module activity_tb;
     for (int g = 0; g < GATES; g++)
       if (!gate_edge[g])
         fail($sformatf("%s held closed %s", gate_name(g), why));
-    for (int u = 0; u < CNU_UNITS; u++)
+    for (int u = 0; u < CNU_UNITS; u++) begin
       for (int g = 0; g < CNU_GATES; g++)
         if (!cnu_gate_edge[u][g])
           fail($sformatf("%s held closed %s", cnu_gate_name(u, g), why));
+      for (int w = 0; w < WINDOW_GATES; w++)
+        if (UNIT_GATES && !window_edge[u][w])
+          fail($sformatf("%s held closed %s", window_gate_name(u, w), why));
+    end
   endfunction
 
   function automatic bit in_reset_rule();
@@ -970,11 +1313,14 @@ module activity_tb;
         check_cnu_gates();
       end
     end
+    count_idle_edges();
     scan_before   = (scan_en === 1'b1);
     macro_read    = '0;
     macro_write   = '0;
     gate_edge     = '0;
     cnu_gate_edge = '0;
+    window_edge   = '0;
+    core_edge     = 1'b0;
   end
 
   // ==========================================================================
@@ -1013,6 +1359,54 @@ module activity_tb;
     @(negedge clk_core);
     force dut.u_cmsg_mem.u_ram_3.u_macro.ce_in = 1'b0;
     release dut.u_cmsg_mem.u_ram_3.u_macro.ce_in;
+  endtask
+`elsif ACTIVITY_PLANT_NETWORK
+  // The first network gate opens one cycle before the window of a check,
+  // in a cycle that no other check has in that window. At the release the
+  // design drives the pin to 1 itself.
+  task automatic plant_fault();
+    wait (codeword_decode);
+    core_align();
+    while (dut.slot_start[0] !== 1'b1)
+      core_tick();
+    repeat (WINDOW_FIRST[WINDOW_NETWORK] - 1) core_tick();
+    $display("plant: g_cnu[0].u_cnu.g_gate_network[0].u_gate_network enable forced to 1 in core cycle %0d",
+             core_cycle);
+    force dut.g_cnu[0].u_cnu.g_gate_network[0].u_gate_network.u_icg.ENA = 1'b1;
+    core_tick();
+    release dut.g_cnu[0].u_cnu.g_gate_network[0].u_gate_network.u_icg.ENA;
+  endtask
+`elsif ACTIVITY_PLANT_SOFT
+  // A fill read of the even soft-input macro alone also selects the odd
+  // one. The pin is then forced to its driver's value before the release.
+  task automatic plant_fault();
+    bit driven;
+    wait (codeword_open && codeword_symbols > 100);
+    @(negedge clk_core);
+    while (dut.u_llr_in.u_soft_ram_0.u_macro.ce_in !== 1'b1 || dut.u_llr_in.u_soft_ram_0.u_macro.we_in !== 1'b0 ||
+           dut.u_llr_in.u_soft_ram_1.u_macro.ce_in !== 1'b0)
+      @(negedge clk_core);
+    $display("plant: u_llr_in.u_soft_ram_1 ce_in forced to 1 from core cycle %0d", core_cycle);
+    force dut.u_llr_in.u_soft_ram_1.u_macro.ce_in = 1'b1;
+    @(negedge clk_core);
+    driven = dut.u_llr_in.enable_q[1];
+    if (driven)
+      force dut.u_llr_in.u_soft_ram_1.u_macro.ce_in = 1'b1;
+    else
+      force dut.u_llr_in.u_soft_ram_1.u_macro.ce_in = 1'b0;
+    release dut.u_llr_in.u_soft_ram_1.u_macro.ce_in;
+  endtask
+`elsif ACTIVITY_PLANT_BANKS
+  // u_gate_banks held open for 8 cycles while a finished codeword waits
+  // for the output macro, when the design drives its enable to 0.
+  task automatic plant_fault();
+    wait (dump_wait_cycles > 50);
+    core_align();
+    $display("plant: u_gate_banks enable forced to 1 from core cycle %0d", core_cycle);
+    force dut.u_gate_banks.u_icg.ENA = 1'b1;
+    repeat (8) core_tick();
+    force dut.u_gate_banks.u_icg.ENA = 1'b0;
+    release dut.u_gate_banks.u_icg.ENA;
   endtask
 `endif
 
@@ -1120,12 +1514,15 @@ module activity_tb;
       test_name = "";
     void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("reports=%d", report_limit));
+    void'($value$plusargs("clocks=%s", clock_table));
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 0.833333;
     core_high  = real'(int'(core_period * 500.0)) / 1000.0;
     core_low   = core_period - core_high;
     core_drive = real'(int'(core_period * 250.0)) / 1000.0;
     $display("test %s, clk_core %0.6f ns, %0d check-node units", test_name, core_period, CNU_UNITS);
+
+    load_clock_table();
 
     // initial reset
     run_clocks();
@@ -1157,12 +1554,23 @@ module activity_tb;
 `ifdef ACTIVITY_PLANT_GATE
     plant_fault();
 `endif
+`ifdef ACTIVITY_PLANT_IDLE
+    // The list gate of the unit is held open through the idle window, at
+    // rest, when the design drives its enable to 0.
+    $display("plant: g_cnu[0].u_cnu.u_gate_list enable forced to 1 from core cycle %0d", core_cycle);
+    force dut.g_cnu[0].u_cnu.u_gate_list.u_icg.ENA = 1'b1;
+`endif
+    idle_window();
+`ifdef ACTIVITY_PLANT_IDLE
+    force dut.g_cnu[0].u_cnu.u_gate_list.u_icg.ENA = 1'b0;
+    release dut.g_cnu[0].u_cnu.u_gate_list.u_icg.ENA;
+`endif
 
     // what was checked
     if (frames_out != frames_in || in_beat != 0 || out_beat_count != 0)
       fail($sformatf("decoder not at rest at the end: %0d frames taken, %0d sent", frames_in, frames_out));
-    $display("checked: %0d codewords (largest %0d layers), %0d rest points, %0d gate cycles, %0d check-node gate edges",
-             codewords_checked, layers_max, rest_checks, gate_checks, slot_gate_edges);
+    $display("checked: %0d codewords (largest %0d layers), %0d rest points, %0d gate cycles, %0d check-node gate edges, %0d window gate edges",
+             codewords_checked, layers_max, rest_checks, gate_checks, slot_gate_edges, window_gate_edges);
     $display("checked: %0d reset edges, %0d scan_en edges, %0d cycles of a dump waiting for the output macro",
              reset_edges_seen, scan_edges_seen, dump_wait_cycles);
     // A reset may drop a frame whose codeword was already checked.
@@ -1174,10 +1582,22 @@ module activity_tb;
       fail("core resets were applied but no reset edge was checked");
     if (scan_edges_seen == 0)
       fail("no scan_en edge was checked");
+    if (!idle_checked)
+      fail("the idle window was not checked");
     finish_run();
   end
 
 `ifdef ACTIVITY_PLANT_SELECT
+  `define ACTIVITY_PLANT_DURING_RUN
+`elsif ACTIVITY_PLANT_NETWORK
+  `define ACTIVITY_PLANT_DURING_RUN
+`elsif ACTIVITY_PLANT_SOFT
+  `define ACTIVITY_PLANT_DURING_RUN
+`elsif ACTIVITY_PLANT_BANKS
+  `define ACTIVITY_PLANT_DURING_RUN
+`endif
+
+`ifdef ACTIVITY_PLANT_DURING_RUN
   initial begin
     wait (checks_on);
     plant_fault();

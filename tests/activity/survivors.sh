@@ -7,7 +7,7 @@
 #
 # Each mutant below changes only SRAM selects or clock-gate edges, which the
 # sign-off bench cannot see from the ports. It is applied by hand to a copy
-# of the committed RTL in $BUILD/MUTANT, and the activity runs must fail on
+# of the work tree's RTL in $BUILD/MUTANT, and the activity runs must fail on
 # it. "none" applies no change and must pass, which shows the copy itself is
 # sound, and "blank" adds an empty line, which no check can catch. Exits 1
 # when a mutant is not caught or "none" fails.
@@ -20,20 +20,23 @@ cd "$root"
 build=${BUILD:-build/activity/survivors}
 jobs=${JOBS:-3}
 mutants=("$@")
-[ ${#mutants[@]} -gt 0 ] || mutants=(10 13 14 97 105)
+[ ${#mutants[@]} -gt 0 ] || mutants=(12 15 16 95)
 
 # Mutant changes
 apply() {
   case $1 in
     none) ;;
     blank) echo >> rtl/sched.sv ;;
-    10)  perl -0pi -e 's/(bank_enable\[b\]  = decode_read\[b\] \| decode_write\[b\] \| )fill_write\[b\]/$1((b == 0) ? 1\x27b1 : fill_write[b])/' rtl/bank_xbar.sv ;;
-    13)  perl -0pi -e 's/= dump_request \| ~dump_idle \| dump_banks_free/= 1\x27b1 | dump_banks_free/' rtl/ldpc_dec.sv ;;
-    14)  sed -e 's/^module post_bank/module post_bank_reset_one/' -e 's/enable_q <= 1.b0;/enable_q <= 1\x27b1;/' \
+    12)  perl -0pi -e 's/(bank_enable\[b\]  = decode_read\[b\] \| decode_write\[b\] \| )fill_write\[b\]/$1((b == 0) ? 1\x27b1 : fill_write[b])/' rtl/bank_xbar.sv ;;
+    16)  perl -0pi -e 's/= dump_request \| ~dump_idle \| dump_banks_free/= 1\x27b1 | dump_banks_free/' rtl/ldpc_dec.sv ;;
+    15)  sed -E -e 's/^module post_bank/module post_bank_reset_one/' -e 's/(enable_q +)<= 1.b0;/\1<= 1\x27b1;/' \
            rtl/post_bank.sv > rtl/post_bank_reset_one.sv
-         perl -0pi -e 's/post_bank u_post_bank_1 \(/post_bank_reset_one u_post_bank_1 (/' rtl/ldpc_dec.sv ;;
-    97)  perl -0pi -e 's/assign bank_active = state == FILL \|\|/assign bank_active = 1\x27b1 ||/' rtl/sched.sv ;;
-    105) perl -0pi -e 's/= fill_start \| fill_busy \| fill_done;/= ~fill_start | fill_busy | fill_done;/' rtl/ldpc_dec.sv ;;
+         if grep -q "enable_q *<= 1'b1;" rtl/post_bank_reset_one.sv; then
+           perl -0pi -e 's/post_bank u_post_bank_1 \(/post_bank_reset_one u_post_bank_1 (/' rtl/ldpc_dec.sv
+         else
+           rm rtl/post_bank_reset_one.sv
+         fi ;;
+    95)  perl -0pi -e 's/assign bank_active = state == FILL \|\|/assign bank_active = 1\x27b1 ||/' rtl/sched.sv ;;
     *)   echo "unknown mutant: $1"; exit 2 ;;
   esac
 }
@@ -43,7 +46,7 @@ for mutant in "${mutants[@]}"; do
   copy=$build/$mutant
   rm -rf "$copy"
   mkdir -p "$copy"
-  git archive HEAD rtl tb tests/activity tests/cases | tar -x -C "$copy"
+  tar -c rtl tb tests/activity tests/cases scripts | tar -x -C "$copy"
   (cd "$copy" && apply "$mutant")
 
   # A change that matched nothing would pass as a survivor caught by nothing
