@@ -31,7 +31,7 @@ proc is_register {inst} {
 
 # Cells that a scan link may pass: hold cells, buffers and inverters
 proc is_link_cell {inst} {
-    regexp {^(HB[1-4]xp67|BUFx|INVx)} [[$inst getMaster] getName]
+    regexp {^(HB[1-4]xp67|BUFx|INVx|CKINVDCx)} [[$inst getMaster] getName]
 }
 
 proc pin_name {iterm} {
