@@ -63,3 +63,34 @@ S5    a core reset hides an acknowledge that          blocker   the register-por
       ``cfg_if`` took as done, so the port hangs                reset synchronized into ``clk_cfg``, and an access
       or confirms an erased write                               still requested afterwards is carried out again
 ====  ==============================================  ========  ==================================================  ===================================================
+
+2. Clock gating of the check-node unit
+======================================
+
+The gating of every register group of the check-node unit by its slot
+window (release 1.3) was reviewed for the failing cases below. Each is
+answered by the check or run named, with the result of run 16.
+
+====  ==============================================  ==================================  ===================================================
+id    failing case                                    answered by                         result
+====  ==============================================  ==================================  ===================================================
+G1    an equivalence run of the release 1.2 RTL       one run of ``tools/eq_release.sh``  175 points differ with registers paired: the high
+      against the gated RTL with the gates active     with ``scan_en`` at 1 in both       posterior and soft-input chip enables and the U
+      shows thousands of points that differ and       designs, so that every gate is      outputs, whose hold multiplexer went. A low
+      hides a real change                             open                                posterior chip enable was refuted with an
+                                                                                          incomplete witness, and the job with the chip
+                                                                                          enables cut ended undecided
+G2    over 100 gates, their enable flops, subtree     the area account of the run 16      15 gates; cells and macros 43,211 against 43,209
+      buffers and hold cells between gated groups     record and the utilization          um2, since the removed multiplexers and logic
+      add about 0.3% of the core                                                          (132 um2) pay for the gates, enable flops, clock
+                                                                                          buffers and hold cells; utilization 70.25%
+G3    new enable logic falls in the mutants'          the mutant check on the first       27 of 30 and 17 of 20 caught; none of the six
+      control draw, and a power-only mutant           gated RTL                           survivors is in the window decodes, and the four
+      survives the port-only testbench                                                    power-only ones fail the activity check
+G4    an idle window that starts at the activity      the idle windows of the activity    each run's window starts after its ``scan_en``
+      runs' ``scan_en`` pulse sees every gate open    check and the idle clock check of   pulse and the gates' hold; 722 of 25,477 register
+                                                      the netlist                         bits (RTL) and 722 of 25,340 registers (netlist)
+                                                                                          take an edge
+G5    a simulator with many gated clocks slows the    the ten runs timed on the first     24.8 s against 48.6 s for release 1.2, both on one
+      ten locked runs past 40 s                       gated RTL                           loaded machine, back to back
+====  ==============================================  ==================================  ===================================================

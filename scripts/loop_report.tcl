@@ -1,5 +1,5 @@
 # ==============================================================================
-# loop_report.tcl : worst ECN and insertion loop paths at SS
+# loop_report.tcl : worst loop and clock-gate enable paths at SS
 # ==============================================================================
 #
 # openroad -exit scripts/loop_report.tcl > REPORT, with DEF and SPEF set
@@ -63,4 +63,34 @@ foreach {loop patterns} $loops {
         set failed 1
     }
 }
+# ------------------------------------------------------------------------------
+# Clock-gate enables
+# ------------------------------------------------------------------------------
+
+# Each enable is timed against its own gate's clock arrival, with no
+# exception.
+set enables {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend enables [get_pins "[$inst getName]/ENA"]
+    }
+}
+if {![llength $enables]} {
+    puts "gate_enable: no clock gate found"
+    set failed 1
+} else {
+    set paths [find_timing_paths -to $enables -path_delay max -group_path_count 1]
+    if {![llength $paths]} {
+        puts "gate_enable: no timed path"
+        set failed 1
+    } else {
+        set slack [get_property [lindex $paths 0] slack]
+        puts [format "%-16s gates     %5d  worst setup slack %8.1f ps" gate_enable [llength $enables] $slack]
+        report_checks -to $enables -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1
+        if {$slack < 0} {
+            set failed 1
+        }
+    }
+}
+
 exit $failed
