@@ -45,6 +45,15 @@ report_stage eco_routed
 # 13 ps of it in runs 4 to 13.
 set before [cell_state]
 global_route -start_incremental
+
+# The scan-enable tree is hidden from repair by its case analysis, and in
+# run 16 one of its pins passed the slew limit by 0.2 ps on the extracted
+# wires, where the global routes had shown it inside its margin. The tree
+# is repaired again on the extraction, with the analysis lifted.
+unset_case_analysis [get_ports $scan_en_port]
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+set_case_analysis 0 [get_ports $scan_en_port]
+
 repair_timing -setup -setup_margin $eco_setup_margin
 allow_hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
