@@ -14,14 +14,14 @@ ldpc_dec integration notes
 
 ``ldpc_dec`` is one flat hard block of 280.80 by 226.80 um, with its core
 2.16 um inside the die on every side. The controller places four
-instances. Each instance draws 159.9 mW at the typical corner on the
-workload test (run 15, estimate, since the SRAM power rests on their
+instances. Each instance draws 144.5 mW at the typical corner on the
+workload test (run 16, estimate, since the SRAM power rests on their
 typical-only views and the figures of the block specification, section
 5.3). The timing, power and clock figures in these notes come from run
-15, release 1.2, whose layout was built from a fresh clone of commit
-7c2cc84 and taken through the whole sign-off. The clock arrivals and
+16, release 1.3, whose layout was built from a fresh clone of commit
+c744422 and taken through the whole sign-off. The clock arrivals and
 port registers are those that ``make measure`` wrote in that build. The
-outline, pins and straps are those of run 13, which releases 1.1 and 1.2
+outline, pins and straps are those of run 13, which releases 1.1 to 1.3
 keep unchanged, and where a section names run 13 its figures still hold.
 
 1.2 Orientation
@@ -163,7 +163,7 @@ output has settled. The minimum delay of every budget is 0, so the top
 must hold an input until the reference arrival and may see an output move
 right after it. The budgets hold at the slow corner (SS, 0.63 V, 100 C)
 for setup and at the fast corner (FF, 0.77 V, 0 C) for hold. Sign-off of
-run 15 timed the block with the budgets listed below.
+run 16 timed the block with the budgets listed below.
 
 ==================  ======================================  =============  ==============
 interface           ports                                   clock          budget
@@ -199,24 +199,25 @@ from the port as a function of the clock slew there. The register and
 SRAM columns give the earliest early and the latest late arrival. The SRAM
 clock pins, and the late end of the models, rest on the typical-only SRAM
 views and are estimates. The figures come from ``make measure`` on the
-layout of run 15, and the model columns from the timing models of run 15
-at a clock slew of 20 ps.
+layout of run 16, and the model columns from the timing models of run 16
+at a clock slew of 20 ps. The clock gates of release 1.3 added about 60 ps
+to the insertion delay of ``clk_core`` against release 1.2.
 
 ==========  ======  =========  ===============  ===============  ===============
 clock       corner  reference  registers        SRAMs            model
                     (ps)       (ps)             (ps, estimate)   (ps, estimate)
 ==========  ======  =========  ===============  ===============  ===============
-clk_core    SS      319.4      301.0 to 367.4   363.8 to 416.4   300.0 to 433.5
-clk_core    TT      237.9      221.2 to 279.2   269.0 to 313.9   none written
-clk_core    FF      191.2      175.5 to 229.1   214.8 to 255.6   176.7 to 270.9
-clk_cfg     SS      96.3       93.4 to 100.3    none             88.5 to 104.7
-clk_cfg     TT      71.0       68.8 to 74.6     none             none written
-clk_cfg     FF      56.3       54.6 to 59.6     none             54.2 to 61.2
+clk_core    SS      379.6      357.1 to 421.6   414.0 to 463.2   352.4 to 457.2
+clk_core    TT      281.1      264.6 to 312.5   304.5 to 342.7   none written
+clk_core    FF      224.3      210.4 to 249.3   241.6 to 274.0   210.1 to 273.0
+clk_cfg     SS      62.5       59.8 to 65.2     none             59.3 to 63.3
+clk_cfg     TT      46.4       44.5 to 48.3     none             none written
+clk_cfg     FF      37.2       35.7 to 38.6     none             37.1 to 39.5
 ==========  ======  =========  ===============  ===============  ===============
 
-Sign-off's own extraction put the ``clk_core`` reference at 317.7 ps at
-SS and its worst port register 19.5 ps (SS), 14.9 ps (TT) and 13.8 ps
-(FF) from it, against a limit of 41.7 ps (run 15).
+Sign-off's own extraction put the ``clk_core`` reference at 378.1 ps at
+SS and its worst port register 10.7 ps (SS), 9.4 ps (TT) and 8.4 ps (FF)
+from it in functional mode, against a limit of 41.7 ps (run 16).
 
 3.3 Port registers
 ------------------
@@ -227,29 +228,30 @@ functional mode times. An output gated by a reset also counts the last
 stage of each reset synchronizer that gates it. The arrivals at these registers are
 listed below, as the mean with the earliest early and the latest late
 arrival in parentheses, all in ps. They come from ``make measure`` on the
-layout of run 15 (``build/flow/reports/layout_measures.txt``).
+layout of run 16 (``build/flow/reports/layout_measures.txt``).
 
 ===============  =====  ==========  =========  ======================  ======================  ======================
 interface        ports  clock       registers  SS                      TT                      FF
 ===============  =====  ==========  =========  ======================  ======================  ======================
-soft input       in     clk_core    66         330.9 (320.9 to 340.2)  248.8 (241.1 to 255.6)  202.3 (196.0 to 207.8)
-soft input       out    clk_core    2          325.5 (312.5 to 338.8)  242.2 (229.4 to 255.3)  194.7 (182.2 to 207.9)
-decoded output   in     clk_core    134        324.9 (315.3 to 344.7)  241.2 (234.2 to 256.4)  193.5 (187.9 to 206.1)
-decoded output   out    clk_core    75         325.8 (312.5 to 337.5)  241.8 (229.4 to 249.7)  193.8 (182.2 to 199.7)
-register port    in     clk_cfg     42         96.3 (93.4 to 99.4)     70.9 (68.8 to 73.2)     56.2 (54.7 to 58.0)
-register port    out    clk_cfg     35         96.3 (93.4 to 99.1)     71.0 (68.9 to 73.0)     56.3 (54.6 to 57.9)
-scan chains      in     clk_core    16         318.0 (302.9 to 338.5)  236.9 (225.4 to 254.8)  190.6 (181.1 to 207.4)
-scan chains      out    clk_core    16         316.8 (302.9 to 336.5)  236.0 (225.4 to 253.1)  189.8 (181.2 to 205.6)
-scan chains      in     clk_cfg     1          96.3 (93.8 to 98.8)     71.0 (69.3 to 72.7)     56.4 (55.2 to 57.6)
-scan chains      out    clk_cfg     1          95.9 (93.5 to 98.3)     70.6 (69.0 to 72.3)     55.9 (54.8 to 57.1)
-resets           in     clk_core    1          328.2 (320.5 to 335.8)  247.6 (242.3 to 252.9)  201.9 (197.8 to 206.0)
-resets           in     clk_cfg     1          96.5 (94.9 to 98.1)     71.2 (70.1 to 72.3)     56.4 (55.6 to 57.2)
+soft input       in     clk_core    66         388.9 (381.1 to 395.1)  289.2 (283.1 to 293.7)  231.6 (226.5 to 235.2)
+soft input       out    clk_core    2          373.8 (368.6 to 379.1)  278.7 (275.2 to 282.3)  223.4 (220.6 to 226.1)
+decoded output   in     clk_core    134        374.4 (366.9 to 382.0)  276.1 (270.7 to 281.7)  219.6 (215.3 to 224.1)
+decoded output   out    clk_core    75         374.7 (367.2 to 382.0)  276.5 (271.2 to 282.3)  220.0 (215.9 to 225.8)
+register port    in     clk_cfg     42         62.5 (59.9 to 65.2)     46.4 (44.6 to 48.3)     37.2 (35.8 to 38.6)
+register port    out    clk_cfg     35         62.5 (59.8 to 65.1)     46.3 (44.5 to 48.2)     37.1 (35.7 to 38.5)
+scan chains      in     clk_core    16         381.5 (358.6 to 408.5)  282.1 (264.9 to 302.0)  224.8 (210.6 to 240.5)
+scan chains      out    clk_core    16         380.7 (358.6 to 408.6)  281.7 (264.9 to 302.1)  224.6 (210.6 to 240.6)
+scan chains      in     clk_cfg     1          62.8 (60.7 to 64.9)     46.8 (45.4 to 48.2)     37.6 (36.6 to 38.5)
+scan chains      out    clk_cfg     1          62.8 (60.8 to 64.8)     46.8 (45.5 to 48.2)     37.7 (36.8 to 38.6)
+resets           in     clk_core    1          374.6 (368.8 to 380.4)  279.8 (275.8 to 283.8)  224.6 (221.7 to 227.5)
+resets           in     clk_cfg     1          62.0 (60.0 to 64.0)     46.0 (44.7 to 47.3)     36.8 (35.9 to 37.7)
 ===============  =====  ==========  =========  ======================  ======================  ======================
 
-Every mean lies within 11.5 ps of its clock's reference. On ``clk_core``
-the stream registers arrive late by 2.2 to 11.5 ps and the reset
-synchronizer by 8.7 to 10.7 ps, and the scan chain ends early by 0.7 to
-2.6 ps. On ``clk_cfg`` every mean lies within 0.4 ps of the reference.
+Every mean lies within 9.3 ps of its clock's reference. On ``clk_core``
+the input stream registers arrive late by 7.3 to 9.3 ps, the output
+registers and the reset synchronizer early by up to 5.9 ps, and the scan
+chain ends late by 0.3 to 1.9 ps. On ``clk_cfg`` every mean lies within
+0.4 ps of the reference.
 ``dec_ready`` has no register of its own and reaches 134 registers of the
 output queue (block specification, section 6). ``scan_en`` and
 ``scan_mode`` reach no register in functional mode, where they are held
@@ -257,6 +259,9 @@ at 0.
 
 4. Power
 ========
+
+4.1 Feed points and drop
+------------------------
 
 The block's supply pins are its M9 straps. The controller must feed each
 rail at least at the points below, which sign-off takes as ideal sources.
@@ -275,22 +280,59 @@ VSS     M9     29.76, 72.96, 116.16, 159.36, 202.56, 245.76          28.35, 85.0
 
 The static drop is held to 3% per rail at the typical corner (0.70 V),
 counted from the feed points. The block's share of it, from sign-off's
-drop check of run 15 on the workload's power, is given below. Both
+drop check of run 16 on the workload's power, is given below. Both
 figures are estimates, since the SRAM power rests on their typical-only
 views.
 
 ======  ===========  ===============  ====================  ====================
 rail    block drop   worst cell at    left to the top       source
 ======  ===========  ===============  ====================  ====================
-VDD     2.15%,       (136.5, 184.4)   0.85%, 6.0 mV         run 15, estimate
-        15.0 mV
-VSS     2.37%,       (58.4, 108.5)    0.63%, 4.4 mV         run 15, estimate
-        16.6 mV
+VDD     2.19%,       (58.4, 171.5)    0.81%, 5.6 mV         run 16, estimate
+        15.4 mV
+VSS     2.20%,       (58.0, 113.4)    0.80%, 5.6 mV         run 16, estimate
+        15.4 mV
 ======  ===========  ===============  ====================  ====================
 
-The controller's grid may therefore add at most 0.85% on VDD and 0.63% on
+The controller's grid may therefore add at most 0.81% on VDD and 0.80% on
 VSS between its bumps and the feed points of each instance, if the cells
 are to stay within 3% in all.
+
+4.2 Clock gates and idle power
+------------------------------
+
+Every unit of the block that idles runs on a clock gate of its own. The
+top-level gates hold the clock for three cycles after their unit's work,
+and every register group of the check-node unit has a gate that is open
+only for the slot cycles in which a check uses it (block specification,
+section 4.6). The gates and their windows are listed below. A gate is
+also open while the core reset acts and while ``scan_en`` is 1.
+
+==================================  ==============================================
+gate                                open for
+==================================  ==============================================
+``u_gate_soft``                     a soft-input beat, select or read in flight
+``u_gate_intrinsic``                the fill of a codeword
+``u_gate_banks``                    the fill, the decoding with its drain, and the
+                                    dump's bank reads, but not a wait for the
+                                    output macro
+``u_gate_cmsg``                     the decoding with its drain
+``u_gate_output``                   a dump and the frame's output
+unit, check-node unit               slot cycles 0 to 52 of every check
+history, old, posterior lists       slot cycles 0 to 6, 7, and 8 to 10 as each
+                                    list arrives
+list, wait, U stream                slot cycles 11 to 21, 22, and 22 to 29
+eight network gates                 slot cycles 23 + 2n to 31 + 2n (n = 0 to 7)
+load, message, update, group, out   slot cycles 36, 39 to 46, 40 to 50, 47 to 50,
+                                    and 51
+==================================  ==============================================
+
+While no frame is in the block, only the 640 registers of the schedule,
+register file, input port, syndrome unit and reset logic on ``clk_core``
+and the 82 registers of ``clk_cfg`` take clock edges: 722 of 25,340 (2.85%) of the
+registers of the routed netlist (``make idle-clock``). On the workload
+the cells draw 35.71 mW of the block's 144.45 mW at the typical corner
+(run 16, estimate).
+
 
 5. Test and reset
 =================
@@ -299,24 +341,24 @@ are to stay within 3% in all.
 --------
 
 The block has 17 scan chains. Chains 0 to 15 hold the ``clk_core`` flops,
-1577 or 1578 each, and chain 16 holds the 82 ``clk_cfg`` flops (run 15).
+1578 or 1579 each, and chain 16 holds the 82 ``clk_cfg`` flops (run 16).
 The chains are stitched leaf by leaf of the clock tree, so their order
 follows the tree, not the placement, and it changes with every layout.
 ``scan_in[n]`` and ``scan_out[n]`` are the ends of chain n. In shift mode
 ``scan_en`` and ``scan_mode`` are 1, both clocks run at 10 ns and both
 resets are held at 1, since scan mode would otherwise hand them straight
 to every register. ``scan_en`` also holds every clock gate open. Shift
-mode met setup by 159.9 ps at SS and hold by 6.5 ps at FF (run 15). The
+mode met setup by 145.4 ps at SS and hold by 6.7 ps at FF (run 16). The
 hold figure equals the functional one. Its worst path runs from the port
-``cfg_wdata[15]`` to its register in the register port and touches no
-SRAM, so the figure is not an estimate. The hold margins of the paths
+``cfg_we`` to its register in the register port and touches no SRAM, so
+the figure is not an estimate. The hold margins of the paths
 into the SRAMs are at least as large but rest on their typical-only
 views, and are estimates.
 
 In functional use ``scan_en``, ``scan_mode`` and every ``scan_in`` must be
 held at 0, as the functional constraints assume, and ``scan_out`` may be
 left open. Capture mode was not simulated on the netlist (runs 13 to
-15). The scan-mode reset bypass was run on the routed netlist only by
+16). The scan-mode reset bypass was run on the routed netlist only by
 sign-off's gate-level runs of the scan_reset case, which have no cell
 delays. The top's test patterns are therefore the first to exercise
 capture mode and the first to run the bypass with delays.
@@ -354,7 +396,7 @@ top tells the four instances apart by their ports.
 The views describe the block as routed and are written from the finished
 layout by ``make views``, into the ``views`` folder of the build. They must
 be written again after every layout run. ``make views-check`` holds them to
-the layout (section 6.4). The views of run 15 were written from its
+the layout (section 6.4). The views of run 16 were written from its
 final layout and passed the check, and the bad-input twin failed on both
 of its inputs.
 
@@ -445,7 +487,7 @@ The models leave out the following, which the top must cover itself:
 * drivers of the input ports,
 * on-chip variation derates, the SRAMs' 10% among them, since the arcs of
   the run 10 models came out the same with and without the block's
-  derates (not repeated on the models of runs 13 to 15),
+  derates (not repeated on the models of runs 13 to 16),
 * path exceptions given with ``-through`` or ``-to``, which the model
   writer does not carry over, so that such paths are held to the ordinary
   clock relation (the loose bound on the scan chain outputs among them),

@@ -47,3 +47,9 @@ run,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,groute_edges_over_adjusted,route
 15_power_recovery,eco,10.5,0,6.1,835,0,,43209
 15_power_recovery,final,10.2,0,6.3,835,0,,43209
 15_power_recovery,signoff,16.5,0,6.5,835,0,0,43209
+16_clock_gating,place,19.0,0,-14.8,,,,41895
+16_clock_gating,cts,30.6,0,5.1,,,,42908
+16_clock_gating,groute,-1.3,-1,5.0,1356,,,43171
+16_clock_gating,eco,11.8,0,7.1,1356,0,,43214
+16_clock_gating,final,11.6,0,7.1,1356,0,,43214
+16_clock_gating,signoff,20.5,0,6.7,1356,0,0,43214
