@@ -18,6 +18,34 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# No stage after placement may move, resize or rewire a spare.
+set block [ord::get_db_block]
+set placed [open $report_dir/spares_placed.txt]
+set spares 0
+while {[gets $placed line] >= 0} {
+    lassign $line name master x y orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "spare $name is gone"
+    }
+    if {[list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] ne [list $master $x $y $orient]} {
+        error "spare $name changed after placement"
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match "${spare_prefix}*_low" [$net getName]])} {
+            error "spare $name: [[$iterm getMTerm] getName] left its tie"
+        }
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1
+                && ![string match TIE* $master]} {
+            error "spare $name: [[$iterm getMTerm] getName] drives a load"
+        }
+    }
+    incr spares
+}
+close $placed
+puts "spares: $spares as placed"
+
 # ------------------------------------------------------------------------------
 # Extracted timing
 # ------------------------------------------------------------------------------

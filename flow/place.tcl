@@ -33,6 +33,12 @@ global_placement -timing_driven -routability_driven -density $place_density \
     -random_seed $place_seed
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+source flow/spares.tcl
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
@@ -43,7 +49,17 @@ estimate_parasitics -placement
 repair_design -case_ports
 report_stage place_design
 
+# The spares are legalized with the rest and then held, so that no later
+# placement, repair or recovery moves them.
 detailed_placement
+set placed [open $report_dir/spares_placed.txt w]
+foreach inst [$block getInsts] {
+    if {[string match "${spare_prefix}*" [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        puts $placed [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+}
+close $placed
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement

@@ -18,14 +18,16 @@ proc recover_swap {name master} {
     replace_cell [get_cells $name] [get_lib_cells */$master]
 }
 
-# Cells that recovery may change: not held, not on a clock net, no clock
-# gate, register clock buffer, hold cell, tap, fill or macro.
+# Cells that recovery may change: not held, not on a clock net, no spare,
+# clock gate, register clock buffer, hold cell, tap, fill or macro.
 proc recover_candidates {held} {
+    global spare_prefix
     set names {}
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         set master_name [$master getName]
         if {[$master isBlock] || [dict exists $held [$inst getName]]} continue
+        if {[string match "${spare_prefix}*" [$inst getName]]} continue
         if {[regexp {^(TAPCELL|FILLER|DECAP|ICG|HB[1-4]xp67|TIE)} $master_name]} continue
         set clock 0
         foreach iterm [$inst getITerms] {

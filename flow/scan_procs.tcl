@@ -2,6 +2,8 @@
 # scan_procs.tcl : netlist helpers shared by the scan scripts
 # ==============================================================================
 
+source flow/spare_rule.tcl
+
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {

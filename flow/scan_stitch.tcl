@@ -38,6 +38,7 @@ set core_flops {}
 set cfg_flops  {}
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[free_spare_flop $inst]} continue
     set source [clock_source [[$inst findITerm CLK] getNet]]
     switch $source {
         clk_core { lappend core_flops [list $inst {*}[position $inst]] }

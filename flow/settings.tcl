@@ -223,6 +223,44 @@ set scan_flop_map {
 set placed_utilization_limit 0.75
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# One group holds what a late fix needs: logic of each common kind in LVT,
+# two delay cells for hold (no cell can be added in a metal-only change),
+# two scan flops of the registers' kind and a clock gate of the design's
+# kind. Each group ties its inputs to its own tie cells.
+set spare_prefix spare_
+set spare_group {
+    inv2   INVx2_ASAP7_75t_L
+    inv4   INVx4_ASAP7_75t_L
+    buf2   BUFx2_ASAP7_75t_L
+    buf4   BUFx4_ASAP7_75t_L
+    nand2  NAND2x1_ASAP7_75t_L
+    nor2   NOR2x1_ASAP7_75t_L
+    and2   AND2x2_ASAP7_75t_L
+    or2    OR2x2_ASAP7_75t_L
+    aoi21  AOI21x1_ASAP7_75t_L
+    oai21  OAI21x1_ASAP7_75t_L
+    xor2   XOR2x2_ASAP7_75t_L
+    ao22   AO22x1_ASAP7_75t_L
+    hb1    HB1xp67_ASAP7_75t_R
+    hb2    HB2xp67_ASAP7_75t_R
+    flop0  SDFHx1_ASAP7_75t_L
+    flop1  SDFHx1_ASAP7_75t_L
+    icg    ICGx2_ASAP7_75t_R
+    tielo  TIELOx1_ASAP7_75t_L
+    tiehi  TIEHIx1_ASAP7_75t_L
+}
+
+# Groups sit on a lattice of this pitch, moved off the macros into the
+# nearest channel, and more are added until every free site lies within
+# the reach of a group's farthest member.
+set spare_pitch        21.6
+set spare_reach        30.0
+set spare_row_width    3.24
+
+# ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 
