@@ -3,7 +3,8 @@
 # ==============================================================================
 
 THREADS   ?= 8
-BUILD_DIR := build/flow
+BUILD_DIR ?= build/flow
+RTL_DIR   ?= rtl
 STAMP_DIR := $(BUILD_DIR)/stamps
 SYNTH_DIR := $(BUILD_DIR)/synth
 NETLIST   := $(SYNTH_DIR)/ldpc_dec.v
@@ -22,8 +23,8 @@ all: finish gds picture
 # Inputs
 # ------------------------------------------------------------------------------
 
-PACKAGES  := rtl/ldpc_pkg.sv rtl/ldpc_code_pkg.sv rtl/ldpc_sched_pkg.sv
-RTL_FILES := $(PACKAGES) $(sort $(filter-out $(PACKAGES),$(wildcard rtl/*.sv)))
+PACKAGES  := $(addprefix $(RTL_DIR)/,ldpc_pkg.sv ldpc_code_pkg.sv ldpc_sched_pkg.sv)
+RTL_FILES := $(PACKAGES) $(sort $(filter-out $(PACKAGES),$(wildcard $(RTL_DIR)/*.sv)))
 
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 SETTINGS    := flow/settings.tcl flow/common.tcl tools/tools.mk
@@ -74,7 +75,8 @@ $(BUILD_DIR)/2_pdn.odb $(BUILD_DIR)/2_pdn.def &: $(STAMP_DIR)/pdn.sum | $(BUILD_
 # Placement
 # ------------------------------------------------------------------------------
 
-PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/scan_procs.tcl flow/pins.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/scan_procs.tcl flow/pins.tcl \
+                 flow/spares.tcl flow/spare_rule.tcl
 
 $(eval $(call stamp_rule,place,$(BUILD_DIR)/2_pdn.odb $(CONSTRAINTS) $(SETTINGS) $(PLACE_SCRIPTS)))
 
@@ -88,7 +90,8 @@ $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_place.def $(BUILD_DIR)/3_place.v &: $(ST
 # Clock tree
 # ------------------------------------------------------------------------------
 
-$(eval $(call stamp_rule,cts,$(BUILD_DIR)/3_place.odb $(CONSTRAINTS) $(SETTINGS) flow/cts.tcl flow/scan_order.tcl flow/scan_procs.tcl))
+$(eval $(call stamp_rule,cts,$(BUILD_DIR)/3_place.odb $(CONSTRAINTS) $(SETTINGS) flow/cts.tcl flow/scan_order.tcl flow/scan_procs.tcl \
+	flow/spare_rule.tcl))
 
 cts: $(BUILD_DIR)/4_cts.odb
 
@@ -99,7 +102,8 @@ $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/4_cts.def &: $(STAMP_DIR)/cts.sum | $(BUILD_
 # Routing
 # ------------------------------------------------------------------------------
 
-$(eval $(call stamp_rule,route,$(BUILD_DIR)/4_cts.odb $(CONSTRAINTS) $(SETTINGS) flow/route.tcl flow/recover.tcl))
+$(eval $(call stamp_rule,route,$(BUILD_DIR)/4_cts.odb $(CONSTRAINTS) $(SETTINGS) flow/route.tcl flow/recover.tcl \
+	flow/spare_rule.tcl))
 
 route: $(BUILD_DIR)/5_route.odb
 
@@ -178,15 +182,15 @@ include tests/netlist/netlist.mk
 
 # Each check has a twin that feeds it a bad input and passes only when the
 # check fails on it.
-OWN_CHECKS     := schedule-check floorplan-final scan-flush reset-x idle-clock \
+OWN_CHECKS     := schedule-check floorplan-final spare-check scan-flush reset-x idle-clock \
                   measure views-check activity-check activity-survivors spend
-OWN_CHECKS_BAD := schedule-check-bad floorplan-final-bad \
+OWN_CHECKS_BAD := schedule-check-bad floorplan-final-bad spare-check-bad \
                   scan-flush-bad reset-x-bad idle-clock-bad measure-bad views-check-bad \
                   activity-check-bad activity-survivors-bad spend-bad
 
 .PHONY: own-checks own-checks-bad schedule-check schedule-check-bad \
-        floorplan-final floorplan-final-bad activity-check activity-check-bad \
-        activity-survivors activity-survivors-bad
+        floorplan-final floorplan-final-bad spare-check spare-check-bad \
+        activity-check activity-check-bad activity-survivors activity-survivors-bad
 
 own-checks: $(OWN_CHECKS)
 
@@ -207,6 +211,29 @@ floorplan-final-bad: $(BUILD_DIR)/final/ldpc_dec.def | $(BUILD_DIR)/reports
 	sed -E 's/^( *- u_cmsg_mem\.u_ram_0\.u_macro .* \) )N ;/\1S ;/' $< > $(BUILD_DIR)/reports/turned.def
 	! cmp -s $< $(BUILD_DIR)/reports/turned.def
 	! $(PYTHON) scripts/check_floorplan.py --def $(BUILD_DIR)/reports/turned.def --settings flow/settings.tcl
+
+spare-check: $(BUILD_DIR)/final/ldpc_dec.def
+	$(PYTHON) scripts/spare_check.py --def $< --settings flow/settings.tcl
+
+# The spare group that alone reaches the most cells deleted, and one spare
+# input moved from its tie onto a logic net
+SPARE_BAD := $(BUILD_DIR)/reports/spare_
+
+spare-check-bad: $(BUILD_DIR)/final/ldpc_dec.def | $(BUILD_DIR)/reports
+	$(PYTHON) scripts/spare_faults.py drop-group $< $(SPARE_BAD)dropped.def --settings flow/settings.tcl
+	! $(PYTHON) scripts/spare_check.py --def $(SPARE_BAD)dropped.def --settings flow/settings.tcl \
+		> $(SPARE_BAD)dropped.txt
+	grep '^FAIL' $(SPARE_BAD)dropped.txt
+	grep -q '^FAIL  every standard cell within 30 um of a complete group' $(SPARE_BAD)dropped.txt
+	$(PYTHON) scripts/spare_faults.py untie-input $< $(SPARE_BAD)untied.def --settings flow/settings.tcl \
+		> $(SPARE_BAD)untied_fault.txt
+	@cat $(SPARE_BAD)untied_fault.txt
+	! $(PYTHON) scripts/spare_check.py --def $(SPARE_BAD)untied.def --settings flow/settings.tcl \
+		> $(SPARE_BAD)untied.txt
+	grep '^FAIL' $(SPARE_BAD)untied.txt
+	@reason=$$(sed -n 's/^spare_faults: input \([^ ]*\) of \([^ ]*\) moved from [^ ]* to net \([^ ,]*\),.*/\2 is in use: \1 on net \3/p' \
+		$(SPARE_BAD)untied_fault.txt); \
+	test -n "$$reason" && grep -qxF "FAIL  $$reason" $(SPARE_BAD)untied.txt
 
 # SRAM selects and clock gates of the RTL
 ACTIVITY_BUILD := build/activity

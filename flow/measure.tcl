@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/common.tcl
+source flow/spare_rule.tcl
 
 set measure_dir $::env(MEASURE_DIR)
 set corner      $::env(CORNER)
@@ -36,15 +37,31 @@ foreach clock [all_clocks] {
 
 # Each register and SRAM clock pin gets the early and late arrival of the
 # rising clock edge. A pin without one, or on a falling edge, is written as
-# none, which fails the measure.
+# none, which fails the measure. Free spare flops are written as spares,
+# without a clock.
+set block [ord::get_db_block]
 set rising {}
 foreach pin [all_registers -rise_clock [all_clocks] -clock_pins] {
     dict set rising [get_full_name $pin] 1
 }
 
+set register_pins {}
+set spare_pins {}
+foreach pin [all_registers -clock_pins] {
+    set inst_name [get_full_name [$pin instance]]
+    if {[string match "${spare_prefix}*" $inst_name] && [free_spare_flop [$block findInst $inst_name]]} {
+        lappend spare_pins $pin
+    } else {
+        lappend register_pins $pin
+    }
+}
+
 set csv [open $measure_dir/${corner}_pins.csv w]
 puts $csv "clock,kind,pin,early,late"
-foreach pin [all_registers -clock_pins] {
+foreach pin $spare_pins {
+    puts $csv "none,spare,\"[get_full_name $pin]\",none,none"
+}
+foreach pin $register_pins {
     set name  [get_full_name $pin]
     set kind  [expr {[get_property [$pin instance] is_memory] ? "sram" : "register"}]
     set clock none
@@ -81,7 +98,7 @@ set port_groups {
 }
 
 set clock_pins {}
-foreach pin [all_registers -clock_pins] {
+foreach pin $register_pins {
     dict lappend clock_pins [get_full_name [$pin instance]] [get_full_name $pin]
 }
 
@@ -140,7 +157,6 @@ close $csv
 # Area
 # ------------------------------------------------------------------------------
 
-set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 set area  [dict create core [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}] \

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/common.tcl
+source flow/spare_rule.tcl
 
 set spend_dir $::env(SPEND_DIR)
 set corner    $::env(CORNER)
@@ -48,6 +49,32 @@ proc driver_of {net} {
         return $bterm
     }
     return ""
+}
+
+# A spare counts as free when its clock pin is tied, or, without a clock
+# pin, when every input is tied. Free spares are neither hold cells nor
+# registers nor clock cells here.
+proc free_spare {inst} {
+    global spare_prefix
+    if {![string match "${spare_prefix}*" [$inst getName]]} {
+        return 0
+    }
+    if {[$inst findITerm CLK] ne "NULL"} {
+        return [free_spare_flop $inst]
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        set driver [driver_of $net]
+        if {$driver eq "" || [string match *dbBTerm* $driver]
+                || ![regexp {^TIE(LO|HI)} [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
 }
 
 proc format_ps {value} {
@@ -120,7 +147,7 @@ if {$corner eq "fast"} {
     set chains {}
     set seen {}
     foreach inst [$block getInsts] {
-        if {![is_hold_cell $inst]} continue
+        if {![is_hold_cell $inst] || [free_spare $inst]} continue
         if {[dict exists $seen [$inst getName]]} continue
 
         # The first cell of the chain
@@ -164,10 +191,16 @@ if {$corner eq "fast"} {
     # Each scan link: the flop that launches it, the one that captures it,
     # its hold cells, the hold slack at the scan input, the delay from the
     # launching pin to the scan input and the skew between the two clock
-    # pins. A link may pass repair buffers that also drive logic.
+    # pins. A link may pass repair buffers that also drive logic. Free spare
+    # flops have no link.
     set links {}
+    set spare_flops 0
     foreach inst [$block getInsts] {
         if {![string match SDF* [[$inst getMaster] getName]]} continue
+        if {[free_spare_flop $inst]} {
+            incr spare_flops
+            continue
+        }
         set si [$inst findITerm SI]
         set net [$si getNet]
         if {$net eq "NULL"} {
@@ -207,7 +240,7 @@ if {$corner eq "fast"} {
             [expr {[$launch_net getName] eq [$capture_net getName]}]]
     }
     close $csv
-    puts "spend: [llength $chains] hold chains, [llength $links] scan links"
+    puts "spend: [llength $chains] hold chains, [llength $links] scan links, $spare_flops free spare flops"
 }
 
 # ------------------------------------------------------------------------------
@@ -215,7 +248,8 @@ if {$corner eq "fast"} {
 # ------------------------------------------------------------------------------
 
 # clock: a cell that drives a clock net, or a clock gate; register; hold;
-# macro; physical (taps, fill and decap); logic: the rest.
+# macro; physical (taps, fill and decap); spare: a free spare; logic: the
+# rest.
 if {$corner eq "slow"} {
     set csv [open $spend_dir/instances.csv w]
     puts $csv "instance,master,class,vt,setup_slack_ps"
@@ -228,6 +262,8 @@ if {$corner eq "slow"} {
             set class macro
         } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
             set class physical
+        } elseif {[free_spare $inst]} {
+            set class spare
         } elseif {[string match ICG* $name]} {
             set class clock
         } elseif {[is_register $inst]} {

@@ -93,7 +93,7 @@ MEASURE_KINDS   := pins ports area
 MEASURE_FILES   := $(foreach corner,$(MEASURE_CORNERS),$(foreach kind,$(MEASURE_KINDS),$(MEASURE_DIR)/$(corner)_$(kind).csv))
 
 $(MEASURE_DIR)/%_pins.csv $(MEASURE_DIR)/%_ports.csv $(MEASURE_DIR)/%_area.csv: $(MEASURE_DIR)/layout.sum \
-		flow/measure.tcl $(CONSTRAINTS) $(SETTINGS)
+		flow/measure.tcl flow/spare_rule.tcl $(CONSTRAINTS) $(SETTINGS)
 	$(call run_layout_session,flow/measure.tcl,$*,$(MEASURE_DIR)/$*.log,MEASURE_DIR=$(MEASURE_DIR))
 
 # $(call summarize_measures,DEF,REPORT_STEM,CSV_DIR)

@@ -8,8 +8,9 @@ Checked: utilization of cells, taps and macros over the core; macros upright,
 inside the core, with a free channel in front of the pin edge, a halo free of
 cells and soft blockages at the open channel ends; pins on their sides and
 layers; scan chains traced from scan_in to scan_out through buffers, each on
-one clock, covering every scan flop, balanced, and not ending on a
-synchronizer's first stage; the signal layer range.
+one clock, covering every scan flop but the free spare flops
+(scripts/spares.py), balanced, and not ending on a synchronizer's first
+stage; the signal layer range.
 
 Exit 0 when every check passes, 1 on a violation, 2 when an input can't be
 read or understood.
@@ -20,6 +21,9 @@ import os
 import re
 import sys
 from collections import defaultdict
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import spares  # noqa: E402
 
 
 class InputError(Exception):
@@ -350,7 +354,7 @@ def check_layers(layout, settings, findings):
     findings.check(not above, f"no signal wire above {top}" + (f" ({', '.join(above)})" if above else ""))
 
 
-def check_chains(layout, masters, settings, findings):
+def check_chains(layout, masters, settings, rule, findings):
     count = int(setting(settings, "scan_chains"))
     components = layout["components"]
     loads = defaultdict(list)
@@ -408,10 +412,14 @@ def check_chains(layout, masters, settings, findings):
                     found.extend(chain_loads(after, chain, depth + 1))
         return found
 
-    scan_flops = {name for name in components if is_scan(name)}
+    masters_of = {name: component["master"] for name, component in components.items()}
+    ties = spares.tie_nets_of(layout["nets"], masters_of)
+    free = {name for name in components
+            if is_scan(name) and rule.free_spare_flop(name, net_of.get((name, spares.CLOCK_PIN)), ties)}
+    scan_flops = {name for name in components if is_scan(name)} - free
     plain = [name for name, c in components.items() if re.match(r"DFF[HL]QN", c["master"])]
     findings.check(not plain, f"no plain flop is left ({len(plain)} found)")
-    findings.check(len(scan_flops) > 0, f"{len(scan_flops)} scan flops")
+    findings.check(len(scan_flops) > 0, f"{len(scan_flops)} scan flops, {len(free)} free spare flops left out")
 
     chained = set()
     lengths = []
@@ -477,8 +485,8 @@ def main():
         check_macros(layout, masters, settings, core, findings)
         check_pins(layout, settings, findings)
         check_layers(layout, settings, findings)
-        check_chains(layout, masters, settings, findings)
-    except (InputError, KeyError, ValueError, IndexError) as error:
+        check_chains(layout, masters, settings, spares.read_rule(args.settings), findings)
+    except (InputError, spares.SpareError, KeyError, ValueError, IndexError) as error:
         print(f"ERROR  cannot check: {error!r}", file=sys.stderr)
         return 2
 

@@ -9,9 +9,10 @@ sign-off's figures for its flops are summed. The clock network of clk_core is
 traced in the routed netlist, with the cell LEFs for the pin directions, and
 the power of each tree buffer and clock gate is shared among the groups by the
 number of flops below it. The script also counts the flops of the whole block
-by clock domain. It exits 1 when an input is missing or unreadable, a line
-can't be parsed, a register of the unit falls in no group, or a group's flops
-are not on the clock that the RTL gives them.
+by clock domain, free spare flops (scripts/spares.py) left out. It exits 1
+when an input is missing or unreadable, a line can't be parsed, a register of
+the unit falls in no group, or a group's flops are not on the clock that the
+RTL gives them.
 
 Release 1.2 clocks most groups on clk_core, and the gated layout puts every
 group behind a gate of its own. Given a second layout, the script writes the
@@ -21,9 +22,13 @@ saving of each group against it instead.
 import argparse
 import collections
 import json
+import os
 import re
 import sys
 import types
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import spares  # noqa: E402
 
 DEGREE = 10
 TOLERANCE = 0.001
@@ -333,7 +338,7 @@ def nearest_gate(name, cells, instances):
 # Measurement
 # ------------------------------------------------------------------------------
 
-def measure(power_path, report_path, netlist_path, outputs, unit, requested):
+def measure(power_path, report_path, netlist_path, outputs, unit, requested, rule):
     figures = read_figures(report_path) if report_path else None
     power = read_power(power_path)
     instances = read_netlist(netlist_path)
@@ -470,7 +475,9 @@ def measure(power_path, report_path, netlist_path, outputs, unit, requested):
         top = sink.split(".", 1)[0] if "." in sink else sink.split("$", 1)[0].split("[", 1)[0]
         domains[domain][top] += 1
     cfg_flops = sum(1 for sink in cfg_sinks if "/" not in sink)
-    registers = sum(1 for cell, _ in instances.values() if REGISTER.match(cell))
+    ties = {net for cell, pins in instances.values() for pin, net in pins.items() if spares.is_tie_output(cell, pin)}
+    registers = sum(1 for name, (cell, pins) in instances.items()
+                    if REGISTER.match(cell) and not rule.free_spare_flop(name, pins.get(spares.CLOCK_PIN), ties))
     core_flops = sum(1 for sink in sinks if "/" not in sink)
     if core_flops + cfg_flops != registers:
         raise InputError(f"{registers} registers, of which {core_flops + cfg_flops} are reached from the clock ports")
@@ -535,6 +542,7 @@ def main():
     parser.add_argument("--before-netlist", help="routed netlist of the layout to compare against")
     parser.add_argument("--before-layout", choices=("release", "gated"), help="its layout kind")
     parser.add_argument("--before-title", default="", help="a line that names that layout and run")
+    parser.add_argument("--settings", default=spares.SETTINGS, help="flow settings with the spare names")
     parser.add_argument("--out", help="report file; standard output if left out")
     arguments = parser.parse_args()
     if bool(arguments.before_power) != bool(arguments.before_netlist):
@@ -542,15 +550,16 @@ def main():
 
     try:
         outputs = read_outputs(arguments.lef)
+        rule = spares.read_rule(arguments.settings)
         after = measure(arguments.power, arguments.report, arguments.netlist, outputs,
-                        arguments.unit, arguments.layout)
+                        arguments.unit, arguments.layout, rule)
         if arguments.before_power:
             before = measure(arguments.before_power, arguments.before_report, arguments.before_netlist,
-                             outputs, arguments.unit, arguments.before_layout)
+                             outputs, arguments.unit, arguments.before_layout, rule)
             lines = comparison(before, after, arguments)
         else:
             lines = report(after, arguments)
-    except InputError as error:
+    except (InputError, spares.SpareError) as error:
         print(f"cnu_groups: {error}", file=sys.stderr)
         return 1
 

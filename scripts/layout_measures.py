@@ -18,6 +18,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import InputError, read_settings, setting, tcl_list  # noqa: E402
 from count_vt import count  # noqa: E402
+import spares as spare_rule  # noqa: E402
 
 PIN_HEADER = ["clock", "kind", "pin", "early", "late"]
 PORT_HEADER = ["group", "direction", "port", "register"]
@@ -48,11 +49,18 @@ def read_csv(path, header):
 # Clock latency
 # ------------------------------------------------------------------------------
 
-def read_pins(path, clocks):
-    """{clock: [(late, early, kind, pin)]} and the pins without an arrival."""
+def read_pins(path, clocks, rule):
+    """{clock: [(late, early, kind, pin)]}, the pins without an arrival and
+    the clock pins of free spare flops, which are left out."""
     found = {clock: [] for clock in clocks}
     unmeasured = []
+    spares = []
     for clock, kind, pin, early, late in read_csv(path, PIN_HEADER):
+        if kind == "spare":
+            if (clock, early, late) != ("none", "none", "none") or not rule.is_spare(pin.rsplit("/", 1)[0]):
+                raise InputError(f"{path}: {pin} is written as a free spare flop, but is none")
+            spares.append(pin)
+            continue
         if kind not in ("register", "sram"):
             raise InputError(f"{path}: pin kind {kind!r}")
         if clock == "none" or early == "none" or late == "none":
@@ -64,7 +72,7 @@ def read_pins(path, clocks):
             found[clock].append((float(late), float(early), kind, pin))
         except ValueError:
             raise InputError(f"{path}: arrival of {pin} is not a number")
-    return found, unmeasured
+    return found, unmeasured, spares
 
 
 def latency_figures(pins):
@@ -259,6 +267,7 @@ def main():
     figures = []
     try:
         settings = read_settings(args.settings)
+        rule = spare_rule.read_rule(args.settings)
         limit = float(setting(settings, "slvt_limit"))
         tags = tcl_list(setting(settings, "corner_tags"))
         corners = dict(zip(tags[0::2], tags[1::2]))
@@ -274,8 +283,10 @@ def main():
         areas = {}
         arrivals = {}
         ports = {}
+        spares = {}
         for corner in args.corners:
-            found, missing = read_pins(os.path.join(args.measure_dir, f"{corner}_pins.csv"), args.clocks)
+            found, missing, spares[corner] = read_pins(os.path.join(args.measure_dir, f"{corner}_pins.csv"),
+                                                       args.clocks, rule)
             unmeasured += [f"{corner}: {pin}" for pin in missing]
             for clock, pins in found.items():
                 if not pins:
@@ -290,6 +301,9 @@ def main():
         if unmeasured:
             raise InputError(f"{len(unmeasured)} clock pins have no propagated rising-edge arrival, "
                              f"such as {', '.join(unmeasured[:5])}")
+        spare_pins = sorted(spares[args.corners[0]])
+        if any(sorted(other) != spare_pins for other in spares.values()):
+            raise InputError("the corners found different free spare flops, so not one layout")
 
         # Port registers
         first = ports[args.corners[0]]
@@ -324,7 +338,7 @@ def main():
         cells = sum(vt.values())
         if cells == 0:
             raise InputError(f"{args.def_file}: no standard cells found")
-    except (InputError, OSError, ValueError) as error:
+    except (InputError, spare_rule.SpareError, OSError, ValueError) as error:
         lines.append(f"FAIL  cannot measure: {error}")
         write_report(args.text, lines)
         return 2
@@ -334,7 +348,8 @@ def main():
               "rising edge, as the flow times the layout but without derates (ps). Skew is",
               "the latest less the earliest pin, over all pins and over registers alone.",
               "The reference is the mean arrival at the registers, midway between early and",
-              "late, from which the port budgets count.", ""]
+              "late, from which the port budgets count. Free spare flops, whose clock pins",
+              f"are tied, are left out ({len(spare_pins)}).", ""]
     lines.append(f"{'corner':8s} {'clock':9s} {'pins':>6s} {'SRAMs':>6s} {'min':>7s} {'max':>7s} "
                  f"{'mean':>7s} {'skew':>7s} {'registers':>10s} {'reference':>10s}")
     for corner in args.corners:
@@ -353,6 +368,7 @@ def main():
                 (corner, clock, "skew", f"{item['skew']:.3f}", "ps", ""),
                 (corner, clock, "register_skew", f"{item['register_skew']:.3f}", "ps", ""),
             ]
+    figures.append(("all", "", "free_spare_flops", len(spare_pins), "", ""))
     lines += ["", "Earliest and latest pins (ps)", ""]
     for corner in args.corners:
         for clock in args.clocks:

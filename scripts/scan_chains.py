@@ -8,7 +8,8 @@ Each chain is followed from its scan_in port through buffers, inverters and
 the SI pins of scan flops to its scan_out port. A chain fails when it stops
 short, reaches more than one scan input or output, ends at another chain's
 port, runs in a loop, or holds a flop of the wrong clock. Every scan flop
-must lie on a chain and take its SE pin from scan_en.
+must lie on a chain and take its SE pin from scan_en, except the free spare
+flops, whose CLK is tied (scripts/spares.py).
 
 The table written with --table, only when every check passes, holds one line
 a chain (chain, length, parity), where parity 1 means that scan_out gives the
@@ -21,6 +22,9 @@ import os
 import re
 import sys
 from collections import defaultdict
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import spares  # noqa: E402
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rd_out"}
 BUFFER = re.compile(r"^(BUF|HB)")
@@ -188,6 +192,12 @@ class Netlist:
             return "clock_gate"
         return "other"
 
+    def free_spare_flops(self, rule):
+        """Spares with their CLK on a tie net, clock gates included."""
+        ties = spares.tie_nets(self.driver, self.masters)
+        return {name for name, pins in self.pins.items()
+                if rule.free_spare_flop(name, pins.get(spares.CLOCK_PIN), ties)}
+
 
 # ------------------------------------------------------------------------------
 # Tracing
@@ -308,11 +318,13 @@ def main():
     parser.add_argument("--cfg-chains", type=int, default=1,
                         help="chains clocked by clk_cfg, the last ones (1)")
     parser.add_argument("--table", help="write the chain table to this file")
+    parser.add_argument("--settings", default=spares.SETTINGS, help="flow settings with the spare names")
     arguments = parser.parse_args()
 
     try:
         netlist = Netlist(arguments.netlist)
-    except InputError as error:
+        rule = spares.read_rule(arguments.settings)
+    except (InputError, spares.SpareError) as error:
         print(f"scan_chains: {error}", file=sys.stderr)
         return 2
 
@@ -331,8 +343,10 @@ def main():
             results[chain] = (len(flops), parity, clock, flops[0], flops[-1])
             chained.update(flops)
 
-    # Every scan flop on a chain, with its SE pin on scan_en
-    scan_flops = [name for name in netlist.masters if netlist.kind(name) == "scan_flop"]
+    # Every scan flop but the free spares on a chain, with its SE pin on scan_en
+    free = netlist.free_spare_flops(rule)
+    scan_flops = [name for name in netlist.masters if netlist.kind(name) == "scan_flop" and name not in free]
+    free_flops = sum(1 for name in free if netlist.kind(name) == "scan_flop")
     off_chain = [name for name in scan_flops if name not in chained]
     if off_chain and len(results) == arguments.chains:
         faults.append(f"{len(off_chain)} scan flops on no chain, first {off_chain[0]}")
@@ -351,7 +365,8 @@ def main():
     for chain in sorted(results):
         length, parity, clock, first, last = results[chain]
         lines.append(f"  {chain:5d} {length:6d} {parity:6d}  {clock}")
-    print(f"netlist {arguments.netlist}: {len(scan_flops)} scan flops, {len(results)} chains traced")
+    print(f"netlist {arguments.netlist}: {len(scan_flops)} scan flops, {len(results)} chains traced,"
+          f" {free_flops} free spare flops left out")
     print("\n".join(lines))
     for chain in sorted(results):
         print(f"chain {chain:2d}: {results[chain][3]} .. {results[chain][4]}")

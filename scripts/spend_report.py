@@ -24,12 +24,13 @@ import json
 import re
 import sys
 
-CLASSES = ("clock", "register", "logic", "hold", "macro", "physical")
+CLASSES = ("clock", "register", "logic", "hold", "spare", "macro", "physical")
 CLASS_NAMES = {
     "clock": "clock network (tree buffers, SRAM clock buffers, clock gates)",
     "register": "registers",
     "logic": "combinational cells other than hold cells",
     "hold": "hold cells (HB1 to HB4)",
+    "spare": "free spare cells (clock pin or every input tied)",
     "macro": "SRAM macros, Liberty power",
     "physical": "taps, fill and decap",
 }
@@ -256,6 +257,9 @@ def main():
                          ("launch", "capture", "hold_cells", "hold_slack_ps", "link_delay_ps", "skew_ps", "same_leaf"))
         synthesized = synthesized_masters(arguments.synth)
 
+        unknown = sorted({row["class"] for row in rows} - set(CLASSES))
+        if unknown:
+            raise InputError(f"instances.csv has unknown classes {', '.join(unknown)}")
         hold_count = sum(1 for row in rows if row["class"] == "hold")
         if hold_count != len(holds):
             raise InputError(f"instances.csv has {hold_count} hold cells, hold_cells.csv {len(holds)}")
@@ -267,10 +271,11 @@ def main():
             lines.append(arguments.title)
         lines.append("")
         counts = collections.Counter(row["class"] for row in rows)
-        vts = collections.Counter(row["vt"] for row in rows if row["class"] not in ("physical", "macro"))
-        lines.append(f"Cells other than taps, fill, decap and macros: "
-                     f"{sum(count for name, count in counts.items() if name not in ('physical', 'macro'))} "
+        vts = collections.Counter(row["vt"] for row in rows if row["class"] not in ("physical", "macro", "spare"))
+        lines.append(f"Cells other than taps, fill, decap, free spares and macros: "
+                     f"{sum(count for name, count in counts.items() if name not in ('physical', 'macro', 'spare'))} "
                      f"(LVT {vts.get('LVT', 0)}, SLVT {vts.get('SLVT', 0)}, RVT {vts.get('RVT', 0)})")
+        lines.append(f"Free spare cells: {counts.get('spare', 0)}")
         lines.append("")
         power_section(report, table, classes, lines)
         hold_section(holds, links, lines)

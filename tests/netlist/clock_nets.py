@@ -4,7 +4,8 @@
 # ==============================================================================
 """Find the net at the clock pin of every register and SRAM macro of a flat
 netlist. Writes the edge counters of idle_clock_tb.sv (one a net), the table
-of instances with the counter of each, and the plusargs that name them."""
+of instances with the counter of each, and the plusargs that name them. Free
+spare flops, whose CLK is tied (scripts/spares.py), are left out."""
 
 import argparse
 import os
@@ -13,6 +14,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
 import scan_chains  # noqa: E402
+import spares  # noqa: E402
 
 REGISTER = re.compile(r"^(DFF|SDF|ASYNC|DHL|DLL)")
 MACRO = re.compile(r"^fakeram")
@@ -48,18 +50,25 @@ def main():
     parser.add_argument("--counters", required=True, help="SystemVerilog module of edge counters")
     parser.add_argument("--table", required=True, help="one line an instance: kind, counter, name")
     parser.add_argument("--plusargs", required=True)
+    parser.add_argument("--settings", default=spares.SETTINGS, help="flow settings with the spare names")
     arguments = parser.parse_args()
 
     try:
         netlist = scan_chains.Netlist(arguments.netlist)
-    except scan_chains.InputError as error:
+        rule = spares.read_rule(arguments.settings)
+    except (scan_chains.InputError, spares.SpareError) as error:
         print(f"clock_nets: {error}", file=sys.stderr)
         return 2
 
+    free = netlist.free_spare_flops(rule)
     nets = {}
     rows = []
     counts = {"R": 0, "M": 0}
+    left_out = 0
     for instance, master in sorted(netlist.masters.items()):
+        if REGISTER.match(master) and instance in free:
+            left_out += 1
+            continue
         if REGISTER.match(master):
             kind = "R"
         elif MACRO.match(master):
@@ -90,7 +99,7 @@ def main():
 
     tied = sum(1 for row in rows if row.split()[1] == "-1")
     print(f"clock_nets: {counts['R']} registers and {counts['M']} SRAM macros on {len(nets)} clock nets,"
-          f" {tied} tied to a constant")
+          f" {tied} tied to a constant, {left_out} free spare flops left out")
     return 0
 
 

@@ -17,6 +17,9 @@ open-gates   The enable of every clock gate under a scope is tied high, so
 float-enable The enable of the first clock gate in front of registers
              comes from a new net that nothing drives, so that the gated
              clock is unknown in a four-state run.
+take-spare   The first free spare flop takes the clock net of the first
+             flop of chain 0, which makes it a functional flop, and stays
+             off every chain.
 """
 
 import argparse
@@ -26,6 +29,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
 import scan_chains  # noqa: E402
+import spares  # noqa: E402
 from clock_nets import REGISTER  # noqa: E402
 
 
@@ -135,14 +139,34 @@ def float_output(netlist, text, port):
     return text, f"input {inputs[0]} of {instance}, which drives {port}, left undriven"
 
 
+def take_spare(netlist, text, settings):
+    try:
+        rule = spares.read_rule(settings)
+    except spares.SpareError as error:
+        raise SystemExit(f"make_bad: {error}")
+    free = sorted(name for name in netlist.free_spare_flops(rule) if netlist.kind(name) == "scan_flop")
+    if not free:
+        raise SystemExit("make_bad: no free spare flop")
+    faults = []
+    traced = scan_chains.trace_chain(netlist, 0, "clk_core", faults)
+    if traced is None:
+        raise SystemExit(f"make_bad: chain 0 does not trace: {faults}")
+    flop = traced[0][0]
+    clock = netlist.pins[flop]["CLK"]
+    text = rewire(text, free[0], "CLK", verilog_name(clock))
+    return text, f"CLK of {free[0]} moved to {clock}, the clock of {flop}, with the flop left off the chains"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("fault", choices=("swap-si", "close-gate", "float-output", "open-gates", "float-enable"))
+    parser.add_argument("fault", choices=("swap-si", "close-gate", "float-output", "open-gates", "float-enable",
+                                          "take-spare"))
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--chains", default="3,5", help="the two chains of swap-si (3,5)")
     parser.add_argument("--port", default="llr_ready", help="the output of float-output (llr_ready)")
     parser.add_argument("--scope", default="g_cnu[0].u_cnu", help="the instance of open-gates (g_cnu[0].u_cnu)")
+    parser.add_argument("--settings", default=spares.SETTINGS, help="flow settings with the spare names")
     arguments = parser.parse_args()
 
     try:
@@ -161,6 +185,8 @@ def main():
         text, change = open_gates(netlist, text, arguments.scope)
     elif arguments.fault == "float-enable":
         text, change = float_enable(netlist, text)
+    elif arguments.fault == "take-spare":
+        text, change = take_spare(netlist, text, arguments.settings)
     else:
         text, change = float_output(netlist, text, arguments.port)
 

@@ -74,7 +74,8 @@ scan-flush:
 	$(call scan_flush_prepare,$(ROUTED_NETLIST),$(CHECK_DIR)/scan)
 	@$(call scan_flush_run,$(CHECK_DIR)/scan,$(CHECK_DIR)/scan/chains.txt,$(CHECK_DIR)/scan/run.log)
 
-# Three faults: two chains that run into each other's output, which the trace
+# Four faults: two chains that run into each other's output, and a spare
+# flop taken into use on a clock net but left off the chains, which the trace
 # must refuse; a chain table with one chain a flop too long, and a clock gate
 # held closed, which the chains survive and the shift run must refuse.
 scan-flush-bad: scan-flush
@@ -83,6 +84,13 @@ scan-flush-bad: scan-flush
 	! $(PYTHON) scripts/scan_chains.py $(CHECK_DIR)/bad/swap_si.v > $(CHECK_DIR)/bad/swap_si.log
 	grep '^FAULT' $(CHECK_DIR)/bad/swap_si.log
 	grep -q '^FAULT chain 3: ends at scan_out\[5\]' $(CHECK_DIR)/bad/swap_si.log
+	$(PYTHON) tests/netlist/make_bad.py take-spare $(ROUTED_NETLIST) $(CHECK_DIR)/bad/taken_spare.v \
+		> $(CHECK_DIR)/bad/taken_spare.txt
+	@cat $(CHECK_DIR)/bad/taken_spare.txt
+	! $(PYTHON) scripts/scan_chains.py $(CHECK_DIR)/bad/taken_spare.v > $(CHECK_DIR)/bad/taken_spare.log
+	grep '^FAULT' $(CHECK_DIR)/bad/taken_spare.log
+	@spare=$$(sed -n 's/^make_bad: CLK of \([^ ]*\) moved .*/\1/p' $(CHECK_DIR)/bad/taken_spare.txt); \
+	test -n "$$spare" && grep -q "^FAULT 1 scan flops on no chain, first $$spare\$$" $(CHECK_DIR)/bad/taken_spare.log
 	awk '$$1 == 3 { $$2 += 1 } { print }' $(CHECK_DIR)/scan/chains.txt > $(CHECK_DIR)/bad/chains_long.txt
 	! cmp -s $(CHECK_DIR)/scan/chains.txt $(CHECK_DIR)/bad/chains_long.txt
 	@! { $(call scan_flush_run,$(CHECK_DIR)/scan,$(CHECK_DIR)/bad/chains_long.txt,$(CHECK_DIR)/bad/chains_long.log); }
@@ -128,7 +136,8 @@ reset-x-bad:
 # Clock edges while idle
 # ------------------------------------------------------------------------------
 
-IDLE_SCRIPTS      := tests/netlist/clock_nets.py tests/netlist/cell_models.py scripts/scan_chains.py
+IDLE_SCRIPTS      := tests/netlist/clock_nets.py tests/netlist/cell_models.py scripts/scan_chains.py \
+                     scripts/spares.py flow/settings.tcl
 IDLE_GROUP_LEVELS ?= 2
 IDLE_BAD_SCOPE    ?= g_cnu[0].u_cnu
 
