@@ -30,6 +30,15 @@ BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) NETLIST=$(NETLIST) \
 	> $(BUILD_DIR)/logs/$(1).log 2>&1
 endef
 
+# One session of a stage that runs several, into its own result folder and
+# log. VARIABLES are further environment settings for the script.
+# $(call run_layout_step,RESULT_DIR,SCRIPT,LOG,VARIABLES)
+define run_layout_step
+BUILD_DIR=$(1) THREADS=$(THREADS) $(4) \
+	laypnr -exit -threads $(THREADS) -no_splash $(2) \
+	> $(3) 2>&1
+endef
+
 # ------------------------------------------------------------------------------
 # Pictures and layout stream
 # ------------------------------------------------------------------------------
@@ -41,10 +50,10 @@ DEF=$(1) IMAGE=$(abspath $(2)) THREADS=$(THREADS) \
 	> $(BUILD_DIR)/logs/picture.log 2>&1
 endef
 
-# $(call run_gds,DEF,GDS)
+# $(call run_gds,DEF,GDS[,LOG])
 define run_gds
 klayout -zz -rd def_file=$(1) -rd out_file=$(2) -rd settings=flow/settings.tcl \
-	-r flow/gds.py > $(BUILD_DIR)/logs/gds.log 2>&1
+	-r flow/gds.py > $(or $(3),$(BUILD_DIR)/logs/gds.log) 2>&1
 endef
 
 # ------------------------------------------------------------------------------
