@@ -292,3 +292,19 @@ set signal_layers     M2-M7
 set clock_layers      M4-M7
 set top_signal_layer  M7
 set layer_adjustment  0.25
+
+# ------------------------------------------------------------------------------
+# Metal-only ECO
+# ------------------------------------------------------------------------------
+
+# A patch beyond these limits is a job for a new layout. Past 32 spares the
+# nearby groups run dry and a fix reaches for distant ones. Touched base
+# nets count whole: the ECO drill's fix came to 340 um of them for nine
+# spares, so 32 spares of twice that spread fit in 2,500 um, while more
+# means nets that cross the die (500 um) several times on M2 to M5.
+set eco_metal_gate_limit  32
+set eco_metal_wire_limit  2500
+
+# The patch nets are routed below the frozen masks of M6 and up.
+set eco_metal_layers      M2-M5
+set eco_metal_frozen      {M6 V6 M7 V7 M8 V8 M9 V9}
