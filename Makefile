@@ -354,3 +354,223 @@ signoff: all | $(BUILD_DIR)/reports
 	$(MAKE) own-checks own-checks-bad; echo $$? > $(BUILD_DIR)/reports/own_checks.status
 	test "$$(cat $(BUILD_DIR)/reports/signoff.status)" = 0
 	test "$$(cat $(BUILD_DIR)/reports/own_checks.status)" = 0
+
+# ------------------------------------------------------------------------------
+# ECO drill
+# ------------------------------------------------------------------------------
+
+# The drill plants a fault in a copy of the RTL, lays the copy out as the
+# base and mends the base with a metal-only patch on its spare cells. The
+# release RTL is the fix.
+DRILL_DIR     := build/drill
+DRILL_CASES   := tests/cases/eco_drill
+DRILL_RTL     := $(DRILL_DIR)/rtl
+DRILL_BASE    := $(DRILL_DIR)/flow
+DRILL_FIXED   := $(DRILL_DIR)/fixed_synth
+DRILL_BENCH   := $(DRILL_DIR)/bench
+DRILL_STAMPS  := $(DRILL_DIR)/stamps
+RELEASE_FILES := $(addprefix rtl/,ldpc_pkg.sv ldpc_code_pkg.sv ldpc_sched_pkg.sv)
+RELEASE_FILES += $(sort $(filter-out $(RELEASE_FILES),$(wildcard rtl/*.sv)))
+
+.PHONY: drill-rtl drill-base drill-fixed drill-bench-fails eco-patch eco-patch-bad
+
+# $(call drill_stamp,NAME,INPUTS)
+define drill_stamp
+$(DRILL_STAMPS)/$(1).sum: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo "$(TOOL_VERSIONS)"; echo "$(FLOW_HOME)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "drill $(1): inputs changed"; fi
+endef
+
+# Faulty RTL
+
+$(eval $(call drill_stamp,rtl,$(RELEASE_FILES) $(DRILL_CASES)/rtl_bug.patch))
+
+drill-rtl: $(DRILL_RTL)/ldpc_dec.sv
+
+$(DRILL_RTL)/ldpc_dec.sv: $(DRILL_STAMPS)/rtl.sum
+	rm -rf $(DRILL_RTL).new
+	mkdir -p $(DRILL_RTL).new
+	cp $(RELEASE_FILES) $(DRILL_RTL).new
+	patch -p2 --forward --no-backup-if-mismatch --reject-file=- -d $(DRILL_RTL).new \
+		< $(DRILL_CASES)/rtl_bug.patch
+	! diff -rq rtl $(DRILL_RTL).new > /dev/null
+	rm -rf $(DRILL_RTL)
+	mv $(DRILL_RTL).new $(DRILL_RTL)
+
+# Base layout and fixed netlist
+
+drill-base: drill-rtl
+	$(MAKE) BUILD_DIR=$(DRILL_BASE) RTL_DIR=$(DRILL_RTL) finish
+
+$(eval $(call drill_stamp,fixed_synth,$(RELEASE_FILES) $(CONSTRAINTS) $(SETTINGS) tools/synth.tcl))
+
+drill-fixed: $(DRILL_FIXED)/ldpc_dec.v
+
+$(DRILL_FIXED)/ldpc_dec.v: $(DRILL_STAMPS)/fixed_synth.sum
+	mkdir -p $(DRILL_FIXED)
+	$(call run_synthesis,$(DRILL_FIXED),$(RELEASE_FILES))
+
+# Testbench on the faulty RTL
+
+# The bench script runs unchanged in a tree whose rtl folder is the faulty
+# copy. The target passes only when a run fails on the design, not when the
+# build fails. DRILL_BENCH_RTL=rtl shows it failing on the release RTL.
+DRILL_BENCH_RTL ?= $(DRILL_RTL)
+DRILL_RUNS      ?=
+
+drill-bench-fails: drill-rtl
+	rm -rf $(DRILL_BENCH)
+	mkdir -p $(DRILL_BENCH)/tests/bench
+	ln -s $(abspath $(DRILL_BENCH_RTL)) $(DRILL_BENCH)/rtl
+	ln -s $(CURDIR)/tb $(DRILL_BENCH)/tb
+	ln -s $(CURDIR)/tests/cases $(DRILL_BENCH)/tests/cases
+	ln -s $(CURDIR)/tests/bench/run.sh $(DRILL_BENCH)/tests/bench/run.sh
+	$(DRILL_BENCH)/tests/bench/run.sh $(DRILL_RUNS) > $(DRILL_DIR)/bench.log 2>&1; \
+		echo $$? > $(DRILL_DIR)/bench.status
+	cat $(DRILL_DIR)/bench.log
+	test "$$(cat $(DRILL_DIR)/bench.status)" = 1
+	grep -q 'BENCH FAIL' $(DRILL_BENCH)/build/bench/*.log
+
+# Metal-only patch
+
+ECO_PATCH_ARGS = --base-netlist $(DRILL_BASE)/final/ldpc_dec.v --base-def $(DRILL_BASE)/final/ldpc_dec.def \
+                 --fixed $(DRILL_FIXED)/ldpc_dec.v --stages $(DRILL_FIXED)/stages --settings flow/settings.tcl
+
+eco-patch: drill-base drill-fixed
+	$(PYTHON) scripts/eco_patch.py $(ECO_PATCH_ARGS) --work $(DRILL_DIR)/eco_patch \
+		--out $(DRILL_CASES)/metal_fix.patch
+
+# A gate input left on its tie must fail the proof, and no patch is written.
+eco-patch-bad: drill-base drill-fixed
+	rm -f $(DRILL_DIR)/eco_patch_bad/metal_fix.patch
+	! $(PYTHON) scripts/eco_patch.py $(ECO_PATCH_ARGS) --plant --work $(DRILL_DIR)/eco_patch_bad \
+		--out $(DRILL_DIR)/eco_patch_bad/metal_fix.patch > $(DRILL_DIR)/eco_patch_bad.log 2>&1
+	grep -q 'planted fault' $(DRILL_DIR)/eco_patch_bad.log
+	grep -q 'did not prove the patched netlist equal' $(DRILL_DIR)/eco_patch_bad.log
+	test ! -e $(DRILL_DIR)/eco_patch_bad/metal_fix.patch
+
+# Metal-only ECO
+
+# The stage applies a metal-only patch to a finished base and writes a
+# layout with the finish stage's results. Its twins must be refused: a cell
+# line that names another master, a patch past the wire limit, and one
+# that misses setup. A moved cell and a changed M6 wire must fail the
+# comparison with the base.
+ECO_BASE    ?= $(DRILL_BASE)
+ECO_PATCH   ?= $(DRILL_CASES)/metal_fix.patch
+ECO_DIR     ?= $(DRILL_DIR)/eco
+ECO_BAD_DIR ?= $(DRILL_DIR)/eco_bad
+
+ECO_SCRIPTS := flow/eco_apply.tcl flow/eco_route.tcl flow/eco_metal.tcl flow/eco_procs.tcl \
+               scripts/eco_def.py scripts/eco_trim.py scripts/eco_hold_mask.py scripts/eco_splice.py \
+               scripts/eco_diff.py
+ECO_INPUTS  := $(addprefix $(ECO_BASE)/,6_final.odb final/ldpc_dec.def final/ldpc_dec.spef) \
+               $(ECO_PATCH) $(ECO_SCRIPTS) $(CONSTRAINTS) $(SETTINGS) scripts/check_floorplan.py
+
+.PHONY: eco-metal eco-metal-stage eco-metal-bad eco-metal-bad-master eco-metal-bad-wire \
+        eco-metal-bad-setup eco-metal-bad-diff
+
+$(ECO_DIR)/stamps/eco_metal.sum: $(ECO_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(ECO_INPUTS); echo "$(TOOL_VERSIONS)"; echo "$(FLOW_HOME)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco_metal: inputs changed"; fi
+
+# One round of the stage: the patch applied to the base, the branches to
+# the pins that left their nets taken off, the held routing of the patch
+# nets in two passes (the second for nets with wiring on the frozen layers)
+# with a splice after each, and the timing. A round after the first runs
+# only when the first asked for delay spares.
+# $(call eco_round,ROUND,GUARD,HOLD_PATCH,MEND)
+define eco_round
+$(2)$(call run_layout_step,$(ECO_DIR),flow/eco_apply.tcl,$(ECO_DIR)/logs/eco_apply$(1).log,BASE_DIR=$(ECO_BASE) PATCH=$(ECO_PATCH) HOLD_PATCH=$(3))
+$(2)$(PYTHON) scripts/eco_trim.py --def $(ECO_DIR)/work/patched.def --lost $(ECO_DIR)/work/lost_pins.txt \
+	--settings flow/settings.tcl --out $(ECO_DIR)/work/trimmed.def
+$(2)$(PYTHON) scripts/eco_hold_mask.py --def $(ECO_DIR)/work/trimmed.def --nets $(ECO_DIR)/work/first_pass.txt \
+	--settings flow/settings.tcl --out $(ECO_DIR)/work/held_first.def
+$(2)$(call run_layout_step,$(ECO_DIR),flow/eco_route.tcl,$(ECO_DIR)/logs/eco_route_first$(1).log,BASE_DIR=$(ECO_BASE) ECO_PASS=first)
+$(2)$(PYTHON) scripts/eco_splice.py --patched $(ECO_DIR)/work/trimmed.def --routed $(ECO_DIR)/work/routed_first.def \
+	--nets $(ECO_DIR)/work/first_pass.txt --settings flow/settings.tcl --out $(ECO_DIR)/work/spliced_first.def
+$(2)$(PYTHON) scripts/eco_hold_mask.py --def $(ECO_DIR)/work/spliced_first.def --nets $(ECO_DIR)/work/second_pass.txt \
+	--settings flow/settings.tcl --out $(ECO_DIR)/work/held_second.def
+$(2)$(call run_layout_step,$(ECO_DIR),flow/eco_route.tcl,$(ECO_DIR)/logs/eco_route_second$(1).log,BASE_DIR=$(ECO_BASE) ECO_PASS=second)
+$(2)$(PYTHON) scripts/eco_splice.py --patched $(ECO_DIR)/work/spliced_first.def --routed $(ECO_DIR)/work/routed_second.def \
+	--nets $(ECO_DIR)/work/second_pass.txt --settings flow/settings.tcl --out $(ECO_DIR)/work/spliced.def
+$(2)$(call run_layout_step,$(ECO_DIR),flow/eco_metal.tcl,$(ECO_DIR)/logs/eco_metal$(1).log,BASE_DIR=$(ECO_BASE) ECO_MEND=$(4))
+endef
+
+eco-metal: $(ECO_DIR)/final/ldpc_dec.gds
+
+eco-metal-stage: $(ECO_DIR)/7_eco_metal.odb
+
+$(ECO_DIR)/7_eco_metal.odb $(ECO_DIR)/final/ldpc_dec.def &: $(ECO_DIR)/stamps/eco_metal.sum
+	rm -rf $(ECO_DIR)/work $(ECO_DIR)/final $(ECO_DIR)/reports $(ECO_DIR)/logs
+	mkdir -p $(ECO_DIR)/work $(ECO_DIR)/reports $(ECO_DIR)/logs
+	date +%s > $(ECO_DIR)/work/start
+	$(call eco_round,,,,1)
+	$(call eco_round,_2,test ! -f $(ECO_DIR)/work/mend || ,$(ECO_DIR)/work/hold.patch,0)
+	test -f $(ECO_DIR)/7_eco_metal.odb
+	$(PYTHON) scripts/eco_diff.py --base $(ECO_BASE)/final/ldpc_dec.def --eco $(ECO_DIR)/final/ldpc_dec.def \
+		--patch $(ECO_PATCH) --nets $(ECO_DIR)/work/first_pass.txt --nets $(ECO_DIR)/work/second_pass.txt \
+		--settings flow/settings.tcl --out $(ECO_DIR)/reports/eco_metal_diff.txt
+	echo "run time $$(( $$(date +%s) - $$(cat $(ECO_DIR)/work/start) )) s" >> $(ECO_DIR)/reports/eco_metal_timing.txt
+
+$(ECO_DIR)/final/ldpc_dec.gds: $(ECO_DIR)/final/ldpc_dec.def flow/gds.py
+	$(call run_gds,$<,$@,$(ECO_DIR)/logs/gds.log)
+
+eco-metal-bad: eco-metal-bad-master eco-metal-bad-wire eco-metal-bad-setup eco-metal-bad-diff
+
+# $(call eco_refused,NAME,MESSAGE)
+define eco_refused
+! $(MAKE) --no-print-directory eco-metal-stage ECO_DIR=$(ECO_BAD_DIR)/$(1) \
+	ECO_PATCH=$(DRILL_CASES)/bad_$(1).patch
+grep -q '$(2)' $(ECO_BAD_DIR)/$(1)/reports/eco_metal_refused.txt
+endef
+
+eco-metal-bad-master:
+	$(call eco_refused,master,not a .*; a metal-only patch changes no cell)
+
+eco-metal-bad-wire:
+	$(call eco_refused,wire,um of touched nets exceed the wire limit)
+
+eco-metal-bad-setup:
+	$(call eco_refused,setup,setup at SS misses)
+
+eco-metal-bad-diff: $(ECO_DIR)/final/ldpc_dec.def
+	mkdir -p $(ECO_BAD_DIR)/diff
+	line=$$(grep -n -m1 '+ PLACED ( ' $< | cut -d: -f1); \
+		sed "$${line}s/+ PLACED ( /+ PLACED ( 1/" $< > $(ECO_BAD_DIR)/diff/moved.def
+	line=$$(grep -n -m1 '^ *NEW M6 ( ' $< | cut -d: -f1); \
+		sed "$${line}s/NEW M6 ( /NEW M6 ( 1/" $< > $(ECO_BAD_DIR)/diff/m6.def
+	! $(PYTHON) scripts/eco_diff.py --base $(ECO_BASE)/final/ldpc_dec.def --eco $(ECO_BAD_DIR)/diff/moved.def \
+		--patch $(ECO_PATCH) --nets $(ECO_DIR)/work/first_pass.txt --nets $(ECO_DIR)/work/second_pass.txt \
+		--settings flow/settings.tcl --out $(ECO_BAD_DIR)/diff/moved.txt
+	grep -q '^ERROR component .* changed' $(ECO_BAD_DIR)/diff/moved.txt
+	! $(PYTHON) scripts/eco_diff.py --base $(ECO_BASE)/final/ldpc_dec.def --eco $(ECO_BAD_DIR)/diff/m6.def \
+		--patch $(ECO_PATCH) --nets $(ECO_DIR)/work/first_pass.txt --nets $(ECO_DIR)/work/second_pass.txt \
+		--settings flow/settings.tcl --out $(ECO_BAD_DIR)/diff/m6.txt
+	grep -q '^ERROR net .* changed on frozen layers M6' $(ECO_BAD_DIR)/diff/m6.txt
+
+# The whole drill
+
+# A fresh derivation must give the committed patch, its timing line aside.
+eco-patch-check: drill-base drill-fixed
+	$(PYTHON) scripts/eco_patch.py $(ECO_PATCH_ARGS) --work $(DRILL_DIR)/eco_patch \
+		--out $(DRILL_DIR)/metal_fix.patch
+	grep -v 'proved equal' $(DRILL_CASES)/metal_fix.patch > $(DRILL_DIR)/metal_fix.committed
+	grep -v 'proved equal' $(DRILL_DIR)/metal_fix.patch > $(DRILL_DIR)/metal_fix.derived
+	diff $(DRILL_DIR)/metal_fix.committed $(DRILL_DIR)/metal_fix.derived
+
+DRILL_SIGNOFF := signoff/ldpc_dec_eco_drill.toml
+DRILL_GROUPS  := logic,timing,layout,decks,gatesim
+
+.PHONY: eco-patch-check eco-drill drill-signoff
+
+drill-signoff: eco-metal drill-fixed
+	signoff run $(DRILL_SIGNOFF) -j 4 --only $(DRILL_GROUPS)
+
+eco-drill:
+	$(MAKE) drill-bench-fails
+	$(MAKE) eco-patch-check eco-patch-bad
+	$(MAKE) eco-metal eco-metal-bad
+	$(MAKE) drill-signoff
