@@ -19,6 +19,7 @@ sys.path.insert(0, os.path.join(os.getcwd(), "scripts"))
 from check_floorplan import InputError, box_of, read_def, read_lef, read_settings, setting, tcl_list
 
 PIN_EDGE_UM = 1.2
+SPARE_MARGIN_UM = 0.6
 PIN_MARK_UM = 2.4
 MARGIN_UM = 34.0
 WIDTH_PX = 1100
@@ -64,7 +65,7 @@ layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("floorplan")
 layers = {name: layout.layer(number, 0) for number, name in enumerate(
-    ["die", "cells", "macros", "pin_edge", "labels", "legend"] + [group[0] for group in PIN_GROUPS], 1)}
+    ["die", "cells", "spares", "macros", "pin_edge", "labels", "legend"] + [group[0] for group in PIN_GROUPS], 1)}
 
 
 def box(x0, y0, x1, y1):
@@ -88,6 +89,19 @@ for side in (box(x0, y0, x1, y0 + frame), box(x0, y1 - frame, x1, y1),
              box(x0, y0, x0 + frame, y1), box(x1 - frame, y0, x1, y1)):
     top.shapes(layers["die"]).insert(side)
 
+# Spare groups as one box each, drawn a little larger than their cells
+spare_prefix = setting(values, "spare_prefix")
+spare_groups = {}
+for name, component in design["components"].items():
+    match = re.match(re.escape(spare_prefix) + r"(c\d+_r\d+)_", name)
+    if match and component["master"] in masters:
+        left, bottom, right, top_edge = box_of(component, masters)
+        group = spare_groups.setdefault(match.group(1), [left, bottom, right, top_edge])
+        group[:] = [min(group[0], left), min(group[1], bottom), max(group[2], right), max(group[3], top_edge)]
+for left, bottom, right, top_edge in spare_groups.values():
+    top.shapes(layers["spares"]).insert(box(left - SPARE_MARGIN_UM, bottom - SPARE_MARGIN_UM,
+                                            right + SPARE_MARGIN_UM, top_edge + SPARE_MARGIN_UM))
+
 macro_count = 0
 for name, component in design["components"].items():
     master = masters.get(component["master"])
@@ -108,7 +122,7 @@ for name, component in design["components"].items():
             if re.match(pattern, name):
                 label = re.sub(pattern + r".*", short, name)
         text("labels", label, (left + right) / 2, (bottom + top_edge) / 2)
-    elif not master["class"].startswith("CORE SPACER"):
+    elif not master["class"].startswith("CORE SPACER") and not name.startswith(spare_prefix):
         top.shapes(layers["cells"]).insert(box(*box_of(component, masters)))
 if macro_count == 0:
     fail("no macros in the DEF")
@@ -129,6 +143,7 @@ if pin_count == 0:
 # Legend below the die
 entries = [(layers[prefix], f"{prefix}* {title}") for prefix, title, _ in PIN_GROUPS]
 entries.append((layers["pin_edge"], "SRAM pin edge"))
+entries.append((layers["spares"], f"spare group ({len(spare_groups)})"))
 for index, (layer, title) in enumerate(entries):
     column = x0 + (index % 4) * (x1 - x0) / 4
     row = y0 - 14 - 9 * (index // 4)
@@ -147,7 +162,7 @@ for key, value in (("background-color", "#ffffff"), ("grid-visible", "false"),
 view.show_layout(layout, False)
 view.max_hier()
 
-styles = [("die", 0x000000, 0x000000), ("cells", 0xd9d9d9, 0xd9d9d9),
+styles = [("die", 0x000000, 0x000000), ("cells", 0xd9d9d9, 0xd9d9d9), ("spares", 0x333333, 0x333333),
           ("macros", 0x6f9fd8, 0x1f4e8c), ("pin_edge", 0xe31a1c, 0xe31a1c),
           ("labels", 0x000000, 0x000000), ("legend", 0x000000, 0x000000)]
 styles += [(prefix, color, color) for prefix, _, color in PIN_GROUPS]
