@@ -5,6 +5,7 @@
 # openroad -exit scripts/loop_report.tcl > REPORT, with DEF and SPEF set
 
 source flow/settings.tcl
+source flow/spare_rule.tcl
 
 foreach file [concat [layout_libraries slow] $macro_libraries] {
     read_liberty $file
@@ -68,10 +69,10 @@ foreach {loop patterns} $loops {
 # ------------------------------------------------------------------------------
 
 # Each enable is timed against its own gate's clock arrival, with no
-# exception.
+# exception. Free spare gates, with their clock tied, are left out.
 set enables {}
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![free_spare_flop $inst]} {
         lappend enables [get_pins "[$inst getName]/ENA"]
     }
 }
