@@ -6,6 +6,7 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
+source tools/eq_common.sh
 
 release=7c2cc84
 netlist=build/flow/synth/ldpc_dec.v
@@ -14,23 +15,6 @@ work=$(realpath build)/eq_release
 wall=1500
 threads=4
 judge_only=0
-verdict_line=""
-
-finish() {
-    local status=$?
-    if [[ -z $verdict_line ]]; then
-        verdict_line="eq_release.sh: FAIL (the script stopped early, status $status)"
-        [[ $status -eq 0 ]] && status=1
-    fi
-    echo "$verdict_line"
-    exit "$status"
-}
-trap finish EXIT
-
-fail() {
-    verdict_line="eq_release.sh: FAIL $*"
-    exit 1
-}
 
 while [[ $# -gt 0 ]]; do
     case $1 in
@@ -42,9 +26,7 @@ while [[ $# -gt 0 ]]; do
     esac
 done
 
-for tool in gatesyn eqcheck git tclsh python3 timeout; do
-    command -v "$tool" > /dev/null || fail "(missing tool $tool)"
-done
+require_tools gatesyn eqcheck git tclsh python3 timeout
 [[ $wall =~ ^[0-9]+$ && $threads =~ ^[0-9]+$ && $threads -ge 2 ]] \
     || fail "(--wall takes whole seconds and --threads a whole number of 2 or more)"
 
@@ -78,28 +60,7 @@ cut_pin=ce_in
 # Design, libraries and inputs
 # ------------------------------------------------------------------------------
 
-read_design() {
-    python3 -c 'import json, sys
-design = json.load(open(sys.argv[1]))
-key = sys.argv[2]
-value = design[key]
-if key == "clocks":
-    value = [clock["port"] for clock in value]
-print("\n".join(value) if isinstance(value, list) else value)' "$1" "$2"
-}
-
-top=$(read_design design.json top)
-mapfile -t rtl_files < <(read_design design.json files)
-mapfile -t clocks < <(read_design design.json clocks)
-mapfile -t libraries < <(tclsh <<'EOF'
-source flow/settings.tcl
-puts [join [concat [layout_libraries slow] $macro_libraries] \n]
-EOF
-)
-scan_enable=$(tclsh <<< 'source flow/settings.tcl; puts $scan_en_port')
-
-[[ ${#rtl_files[@]} -gt 0 && ${#clocks[@]} -gt 0 && ${#libraries[@]} -gt 0 ]] \
-    || fail "(no RTL files, clocks or libraries found)"
+read_inputs
 
 run_job() {
     local name=$1 status=0
@@ -109,9 +70,7 @@ run_job() {
 }
 
 if [[ $judge_only -eq 0 ]]; then
-    for file in "${rtl_files[@]}" "${libraries[@]}"; do
-        [[ -s $file ]] || fail "(missing input $file)"
-    done
+    require_files "${rtl_files[@]}" "${libraries[@]}"
     [[ -s $netlist && -s $stages/hints.lec && -s $(dirname "$netlist")/run.json ]] \
         || fail "(missing synthesis of the RTL in $(dirname "$netlist"): run make synth)"
 
@@ -215,14 +174,6 @@ EOF
     # ------------------------------------------------------------------------------
     # Jobs
     # ------------------------------------------------------------------------------
-
-    quote_list() {
-        local items=() item
-        for item in "$@"; do
-            items+=("'$item'")
-        done
-        (IFS=','; echo "[${items[*]}]")
-    }
 
     # Every job holds scan_en at 1, which opens each clock gate. The reset
     # holds scan_mode low so that the reset pins pass the synchronizers, and

@@ -6,223 +6,42 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
+source tools/eq_common.sh
 
 netlist=build/flow/final/ldpc_dec.v
 stages=build/flow/synth/stages
 wall=1800
 threads=4
-scan_outputs=scan_out
-verdict_line=""
 
-finish() {
-    local status=$?
-    if [[ -z $verdict_line ]]; then
-        verdict_line="eqcheck.sh: FAIL (the script stopped early, status $status)"
-        [[ $status -eq 0 ]] && status=1
-    fi
-    echo "$verdict_line"
-    exit "$status"
-}
-trap finish EXIT
-
-fail() {
-    verdict_line="eqcheck.sh: FAIL $*"
-    exit 1
-}
-
-while [[ $# -gt 0 ]]; do
-    case $1 in
-        --stages)  stages=$2; shift 2 ;;
-        --wall)    wall=$2; shift 2 ;;
-        --threads) threads=$2; shift 2 ;;
-        -*)        fail "(unknown option $1; usage: tools/eqcheck.sh [--stages DIR] [--wall SECONDS] [--threads N] [NETLIST])" ;;
-        *)         netlist=$1; shift ;;
-    esac
-done
+usage="usage: tools/eqcheck.sh [--stages DIR] [--wall SECONDS] [--threads N] [NETLIST]"
+read_options "$usage" "stages wall threads" "$@"
 
 # Tools and inputs
 
-for tool in gatesyn eqcheck tclsh python3 timeout; do
-    command -v "$tool" > /dev/null || fail "(missing tool $tool)"
-done
-[[ $wall =~ ^[0-9]+$ && $threads =~ ^[0-9]+$ ]] || fail "(--wall and --threads take whole numbers)"
-[[ -s $netlist ]] || fail "(missing netlist $netlist)"
-[[ -s $stages/hints.lec ]] || fail "(missing synthesis stages $stages: run make synth)"
-[[ -n ${FLOW_HOME:-} ]] || fail "(FLOW_HOME is not set, so the libraries are unknown)"
+require_tools gatesyn eqcheck tclsh python3 timeout
+check_inputs ": run make synth"
 
 # Design and libraries
 
-read_design() {
-    python3 -c 'import json, sys
-design = json.load(open("design.json"))
-key = sys.argv[1]
-value = design[key]
-if key == "clocks":
-    value = [clock["port"] for clock in value]
-print("\n".join(value) if isinstance(value, list) else value)' "$1"
-}
-
-top=$(read_design top)
-mapfile -t rtl_files < <(read_design files)
-mapfile -t clocks < <(read_design clocks)
-mapfile -t macros < <(read_design macros)
-
-mapfile -t libraries < <(tclsh <<'EOF'
-source flow/settings.tcl
-puts [join [concat [layout_libraries slow] $macro_libraries] \n]
-EOF
-)
-scan_enable=$(tclsh <<< 'source flow/settings.tcl; puts $scan_en_port')
-
-[[ ${#rtl_files[@]} -gt 0 && ${#clocks[@]} -gt 0 && ${#libraries[@]} -gt 0 ]] \
-    || fail "(no RTL files, clocks or libraries found)"
-for file in "${rtl_files[@]}" "${libraries[@]}"; do
-    [[ -s $file ]] || fail "(missing input $file)"
-done
+read_inputs
+mapfile -t macros < <(read_design design.json macros)
+require_files "${rtl_files[@]}" "${libraries[@]}"
 
 # Work folder
 
-# eqcheck refuses a path through a symbolic link and inputs in its working
-# folder, so it runs in the real folder with its inputs one level below.
-netlist_path=$(realpath "$netlist")
-stages_path=$(realpath "$stages")
-work=$(realpath build)/eqcheck/$(basename "$(dirname "$netlist_path")")
-[[ $netlist_path != "$work"/* && $stages_path != "$work"/* ]] \
-    || fail "(inputs may not lie in the work folder $work, which is cleared)"
-rm -rf "$work"
-mkdir -p "$work/inputs"
-echo "eqcheck.sh: $netlist against the RTL in $work"
+work=$(realpath build)/eqcheck/$(basename "$(dirname "$(realpath "$netlist")")")
+clear_work
 
-# Reference
+# Reference and netlist copy
 
-library_options=()
-for file in "${libraries[@]}"; do
-    library_options+=(--lib "$file")
-done
-gatesyn ref --top "$top" "${library_options[@]}" --remove-port "$scan_outputs" \
-    --threads "$threads" --findings "$work/inputs/reference.findings" \
-    -o "$work/inputs/reference.v" "${rtl_files[@]}" > "$work/reference.log" 2>&1 \
-    || fail "(the reference was not written, see $work/reference.log)"
-[[ -s $work/inputs/reference.v && -f $work/inputs/reference.v.boxes ]] \
-    || fail "(the reference is incomplete, see $work/reference.log)"
-
-# Netlist copy
-
-# The scan outputs become internal wires, since the RTL ties them off, and
-# cells without connections (fill, decap, taps) have no Liberty view.
-python3 - "$netlist_path" "$work/inputs/netlist.v" "$scan_outputs" <<'EOF' \
-    || fail "(the netlist copy could not be made)"
-import re
-import sys
-
-source, target, port = sys.argv[1:4]
-text = open(source).read()
-header_end = text.index(");") + 2
-header, body = text[:header_end], text[header_end:]
-header, in_list = re.subn(r",\s*" + port + r"(?=[\s,)])", "", header, count=1)
-if in_list == 0:
-    header, in_list = re.subn(r"(?<=[(\s])" + port + r"\s*,\s*", "", header, count=1)
-body, declared = re.subn(r"\boutput(\s*\[[^\]]*\])?\s+" + port + r"\s*;",
-                         r"wire\1 " + port + ";", body, count=1)
-body, unconnected = re.subn(r"^\s*[A-Za-z_]\w*\s+\\?\S+\s*\(\s*\)\s*;[ \t]*\n", "", body, flags=re.M)
-if in_list != 1 or declared != 1:
-    sys.exit(f"port {port} not found in the module header and declarations")
-open(target, "w").write(header + body)
-print(f"netlist copy: {port} made internal, {unconnected} cells without connections left out")
-EOF
-
+prepare_inputs
 cp -rl "$stages_path" "$work/inputs/stages" 2> /dev/null || cp -r "$stages_path" "$work/inputs/stages"
+count_macros
 
-macro_pattern=$(IFS='|'; echo "${macros[*]}")
-macro_count=$(grep -cE "^\s*($macro_pattern)\s" "$work/inputs/netlist.v" || true)
-[[ $macro_count -gt 0 ]] || fail "(no macro instances found in $netlist)"
+# Job and proof
 
-# Job
+write_job
+run_proof
+judge_proof
 
-quote_list() {
-    local items=() item
-    for item in "$@"; do
-        items+=("'$item'")
-    done
-    (IFS=','; echo "[${items[*]}]")
-}
-
-# Several clocks need control_rule off, so glitches on clocks and resets and
-# the clock domain crossings are not checked here; the RTL's reads past the
-# end of a table are x, which golden_x: dont_care lets take any value.
-cat > "$work/job.yaml" <<EOF
-input_paths:
-  - ['inputs/reference.v', 'inputs/reference.v.boxes']
-  - ['inputs/netlist.v', 'inputs/reference.v.boxes']
-verilog_design1_top: '$top'
-verilog_design2_top: '$top'
-liberty_files: $(quote_list "${libraries[@]}")
-mode: replace
-golden_x: dont_care
-coarse_cells: true
-clock: $(quote_list "${clocks[@]}")
-constants: {$scan_enable: 0}
-control_rule: off
-hints: ['inputs/stages']
-threads: $threads
-budget_wall_s: $wall
-report_json: 'report.json'
-log_file: 'eqcheck.log'
-EOF
-
-# Proof
-
-start=$SECONDS
-status=0
-(cd "$work" && timeout --kill-after=30 $((wall + 120)) eqcheck --config job.yaml) \
-    > "$work/eqcheck.out" 2>&1 || status=$?
-elapsed=$((SECONDS - start))
-grep -h 'Verdict:' "$work/eqcheck.out" | sed 's/^.*Verdict: /eqcheck: /' | cut -c1-400 || true
-
-case $status in
-    0)   ;;
-    1)   fail "$netlist differs from the RTL (exit 1, ${elapsed} s, see $work/eqcheck.out)" ;;
-    2)   if grep -q 'budget-exhausted' "$work/eqcheck.out"; then
-             fail "$netlist ran out of its ${wall} s budget (exit 2, see $work/eqcheck.out)"
-         fi
-         fail "$netlist is undecided (exit 2, ${elapsed} s, see $work/eqcheck.out)" ;;
-    124|137) fail "$netlist timed out after ${elapsed} s" ;;
-    *)   fail "eqcheck could not check $netlist (exit $status, ${elapsed} s, see $work/eqcheck.out)" ;;
-esac
-
-# Report
-
-# A pass counts only if the report agrees and assumes nothing beyond the job.
-python3 - "$work/report.json" "$scan_enable" "$macro_count" <<'EOF' \
-    || fail "$netlist: the report does not confirm the proof (see $work/report.json)"
-import json
-import sys
-
-report_path, scan_enable, macro_count = sys.argv[1:4]
-report = json.load(open(report_path))
-expected = {
-    f"inputs held at constants: {scan_enable}=0",
-    "the golden powers up in whatever state serves",
-    "golden_x: dont_care (an x in the golden may be any value)",
-    "control_rule: off (glitches on clocks and resets are not looked for)",
-    f"boxes, compared at their pins alone: {macro_count}",
-}
-problems = []
-if report.get("verdict") != "EQUIVALENT" or report.get("exit_code") != 0 or report.get("end") != "pass":
-    problems.append(f"verdict {report.get('verdict')}, end {report.get('end')}")
-unexpected = set(report.get("assumes", [])) - expected
-if unexpected:
-    problems.append("unexpected assumptions: " + "; ".join(sorted(unexpected)))
-if f"boxes, compared at their pins alone: {macro_count}" not in report.get("assumes", []):
-    problems.append(f"the boxes compared are not the {macro_count} macros")
-comparison = report.get("comparison", {})
-if comparison.get("compare_points_compared", 0) == 0:
-    problems.append("no compare points were compared")
-if comparison.get("differences_found") != 0:
-    problems.append(f"{comparison.get('differences_found')} differences listed")
-for problem in problems:
-    print("report:", problem)
-sys.exit(1 if problems else 0)
-EOF
-
-verdict_line="eqcheck.sh: PASS $netlist equals the RTL (${elapsed} s)"
+verdict_line="$script: PASS $netlist equals the RTL (${elapsed} s)"
