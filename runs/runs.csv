@@ -53,3 +53,9 @@ run,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,groute_edges_over_adjusted,route
 16_clock_gating,eco,11.8,0,7.1,1356,0,,43214
 16_clock_gating,final,11.6,0,7.1,1356,0,,43214
 16_clock_gating,signoff,20.5,0,6.7,1356,0,0,43214
+17_spare_cells,place,9.0,0,-14.8,,,,42204
+17_spare_cells,cts,9.9,0,5.3,,,,43136
+17_spare_cells,groute,0.1,0,5.5,1413,,,43274
+17_spare_cells,eco,11.6,0,8.2,1413,0,,43320
+17_spare_cells,final,11.4,0,8.2,1413,0,,43320
+17_spare_cells,signoff,15.3,0,8.2,1413,0,0,43320

@@ -4,17 +4,17 @@ ldpc_dec,bench_codeword_cycles,9264
 ldpc_dec,bench_iteration_cycles,2874
 ldpc_dec,bench_posterior_loop_cycles,54
 ldpc_dec,bench_workload_cycles,62421
-ldpc_dec,cell_area_um2,20030.3
+ldpc_dec,cell_area_um2,20136.4
 ldpc_dec,core_area_um2,61511.3
 ldpc_dec,die_area_um2,63685.4
 ldpc_dec,excepted_endpoints,1115
 ldpc_dec,exceptions,20
-ldpc_dec,hold_slack_ns,0.006727
+ldpc_dec,hold_slack_ns,0.008217
 ldpc_dec,iteration_margin_cycles,76
 ldpc_dec,max_delays_ns,0.8
 ldpc_dec,period_ns,0.833333
-ldpc_dec,power_mw,144.455
-ldpc_dec,setup_slack_ns,0.020496
+ldpc_dec,power_mw,144.374
+ldpc_dec,setup_slack_ns,0.015274
 ldpc_dec,synth_cells,105585
 ldpc_dec,timed_endpoints,105054
-ldpc_dec,wire_length_um,1.28194e+06
+ldpc_dec,wire_length_um,1.27224e+06
