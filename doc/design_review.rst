@@ -94,3 +94,39 @@ G4    an idle window that starts at the activity      the idle windows of the ac
 G5    a simulator with many gated clocks slows the    the ten runs timed on the first     24.8 s against 48.6 s for release 1.2, both on one
       ten locked runs past 40 s                       gated RTL                           loaded machine, back to back
 ====  ==============================================  ==================================  ===================================================
+
+3. Spare cells and the metal-only ECO
+=====================================
+
+The spare groups and the metal-only ECO stage (release 1.4) were reviewed
+for the failing cases below. Each is answered by the check or run named,
+with its result in runs 17 and 18.
+
+====  ==============================================  ==================================  ===================================================
+id    failing case                                    answered by                         result
+====  ==============================================  ==================================  ===================================================
+E1    without names to pair, each changed             the net pairing of the patch        the drill's fix took nine spares (eight gates of
+      register's whole fan-in cone is rebuilt from    script and the stage's limits of    five kinds and one flop) and 339 um of touched
+      spares 30 um apart, and a four-gate fix         32 spares and 2,500 um of touched   nets. Nine nets were paired, four as complements,
+      becomes tens of gates with long wires           nets                                and the patched netlist was proved equal to the
+                                                                                          release RTL. A patch over the wire limit is
+                                                                                          refused
+E2    the incremental router moves neighbours and     the held-mask routing of the        26 nets rerouted, on M1 to M5 and V1 to V4 alone.
+      clock trunks, and a spare flop on a clock       stage, M6 to V7 in the drill's      The stage's comparison, which fails on a changed
+      leaf touches the M4 to M7 clock nets, so held   frozen layers, and the nets         M6 wire, and sign-off's frozen check found no
+      layers change. A bar on M8 and M9 could not     rerouted from a DEF comparison      change on M6, V6, M7 or V7
+      fail, since signals stop at M7
+E3    scan stitching and ordering stop on a flop      the shared free-spare rule and      the flow, floorplan-final, scan-flush, idle-clock,
+      clocked from neither clock, and the spend       its twins                           measure and spend pass on run 17 with the 274
+      report on a scan flop whose SI is open, so a                                        free spare flops left out. scan-flush fails on a
+      spare flop stops the flow and ``make                                                spare flop taken into use and left off every
+      signoff``                                                                           chain
+E4    ``make signoff``, the release run, the drill's  the drill's ``--only`` run and      make signoff 93 min, release run 65 min, the
+      base flow and a full drill sign-off take over   the order of the work               drill's base 5.5 min, its stage 2 min and its
+      five hours back to back, and cannot overlap                                         sign-off 57 min, run one after another
+      in memory
+E5    a metal-only change cannot add hold cells,      spare delay cells in each group,    two delay cells in each of the 137 groups. The
+      and a fix near the output macro needs hold      and hold timed at FF by the stage   drill's fix met hold at FF in both modes, +2.90
+      buffering at FF with +6.7 ps of margin          before it writes                    ps by the stage as in the base and +3.6 ps by
+                                                                                          sign-off, and needed no delay spare
+====  ==============================================  ==================================  ===================================================

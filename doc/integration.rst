@@ -14,15 +14,18 @@ ldpc_dec integration notes
 
 ``ldpc_dec`` is one flat hard block of 280.80 by 226.80 um, with its core
 2.16 um inside the die on every side. The controller places four
-instances. Each instance draws 144.5 mW at the typical corner on the
-workload test (run 16, estimate, since the SRAM power rests on their
+instances. Each instance draws 144.4 mW at the typical corner on the
+workload test (run 17, estimate, since the SRAM power rests on their
 typical-only views and the figures of the block specification, section
 5.3). The timing, power and clock figures in these notes come from run
-16, release 1.3, whose layout was built from a fresh clone of commit
-c744422 and taken through the whole sign-off. The clock arrivals and
-port registers are those that ``make measure`` wrote in that build. The
-outline, pins and straps are those of run 13, which releases 1.1 to 1.3
-keep unchanged, and where a section names run 13 its figures still hold.
+17, release 1.4, whose layout was built from a fresh clone of commit
+75683c5 and taken through the whole sign-off. The clock arrivals, port
+registers and pin places are those that ``make measure`` wrote in that
+build. The pins are placed after a first placement of the netlist. They
+moved when release 1.3 added the clock gates, and release 1.4 keeps the
+pins of release 1.3. The outline and straps are those of run 13, which
+releases 1.1 to 1.4 keep unchanged, and where a section names run 13 its
+figures still hold.
 
 1.2 Orientation
 ---------------
@@ -51,8 +54,8 @@ those layers keep their spacing to the edge. In front of the pin ranges of
 section 2 the top should keep a channel free of cells, so that its router
 can spread the pins out. The block keeps 10.8 um in front of its own SRAM
 pin edges, and the same width is advised in front of the west and east pin
-ranges and along the south edge from 5.6 to 35.6 um, where 83 of its 115
-pins lie (run 13).
+ranges and along the south edge from 233.1 to 268.0 um, where 88 of its
+115 pins lie (run 17).
 
 1.4 Layers above the block
 --------------------------
@@ -86,7 +89,7 @@ M9     vertical    x from 12.76 to 17.96 um, repeated every 10.8 um up to the
 The signal pins lie on three edges, each on one layer at the die edge.
 The table below is the pin table of the layout measures report (``make
 measure``), which ``scripts/layout_measures.py`` generates from the final
-DEF of run 13. From and to are the first and last pin centres along the
+DEF of run 17. From and to are the first and last pin centres along the
 edge, x on the south edge and y on the west and east edges, for the block
 placed R0. The ports and their protocols are given in the Kailua-LDPC
 decoder interface specification, section 1.
@@ -94,29 +97,29 @@ decoder interface specification, section 1.
 =====  ==============  =========  ====  =======  =========  =========
 edge   ports           direction  bits  layers   from (um)    to (um)
 =====  ==============  =========  ====  =======  =========  =========
-west   ``llr_data``    input        64  M4, M6      37.904     49.836
-west   ``llr_valid``   input         1  M4          44.460     44.460
-west   ``llr_last``    input         1  M4          47.532     47.532
-west   ``llr_ready``   output        1  M6          49.424     49.424
-south  ``scan_in``     input        17  M5, M7       5.648    269.004
-south  ``cfg_wdata``   input        32  M5, M7       5.676     32.144
-south  ``cfg_rdata``   output       32  M5, M7       6.252     30.732
-south  ``clk_cfg``     input         1  M7          20.752     20.752
-south  ``cfg_addr``    input         8  M5, M7      24.396     35.600
-south  ``scan_out``    output       17  M5, M7      28.140    274.860
-south  ``cfg_we``      input         1  M7          29.584     29.584
-south  ``cfg_req``     input         1  M7          31.248     31.248
-south  ``cfg_ack``     output        1  M5          33.132     33.132
-south  ``scan_mode``   input         1  M7          33.424     33.424
-south  ``rst_cfg_n``   input         1  M5          33.996     33.996
-south  ``rst_core_n``  input         1  M5          34.572     34.572
-south  ``scan_en``     input         1  M5         162.924    162.924
-south  ``clk_core``    input         1  M5         189.132    189.132
-east   ``dec_status``  output        8  M4, M6      68.076     78.348
-east   ``dec_valid``   output        1  M4         102.444    102.444
-east   ``dec_data``    output       64  M4, M6     104.172    114.444
-east   ``dec_last``    output        1  M6         113.040    113.040
-east   ``dec_ready``   input         1  M6         113.936    113.936
+west   ``llr_data``    input        64  M4, M6      39.084     49.836
+west   ``llr_valid``   input         1  M6          45.200     45.200
+west   ``llr_last``    input         1  M4          45.228     45.228
+west   ``llr_ready``   output        1  M4          46.956     46.956
+south  ``scan_in``     input        17  M5, M7      13.584    269.292
+south  ``scan_out``    output       17  M5, M7      26.316    274.956
+south  ``scan_en``     input         1  M5         165.420    165.420
+south  ``clk_core``    input         1  M5         195.660    195.660
+south  ``cfg_addr``    input         8  M5, M7     233.196    236.268
+south  ``cfg_wdata``   input        32  M5, M7     233.292    248.464
+south  ``cfg_rdata``   output       32  M5, M7     242.028    256.620
+south  ``clk_cfg``     input         1  M7         244.240    244.240
+south  ``cfg_we``      input         1  M5         249.804    249.804
+south  ``cfg_req``     input         1  M5         257.484    257.484
+south  ``cfg_ack``     output        1  M7         261.392    261.392
+south  ``rst_cfg_n``   input         1  M5         262.572    262.572
+south  ``scan_mode``   input         1  M5         264.780    264.780
+south  ``rst_core_n``  input         1  M5         267.948    267.948
+east   ``dec_status``  output        8  M4, M6      68.076     80.076
+east   ``dec_valid``   output        1  M4          68.556     68.556
+east   ``dec_last``    output        1  M4          95.340     95.340
+east   ``dec_data``    output       64  M4, M6     101.648    112.236
+east   ``dec_ready``   input         1  M4         101.868    101.868
 =====  ==============  =========  ====  =======  =========  =========
 
 The supply pins are the M9 straps of section 1.4, which run the full
@@ -125,7 +128,7 @@ height of the block.
 2.2 Placement grid
 ------------------
 
-Every pin of run 13 lies on a routing track of the block, and the tracks
+Every pin of run 17 lies on a routing track of the block, and the tracks
 start from the block's origin with the offsets below. An instance whose
 origin lies on a 0.96 um grid in x and y, the least common multiple of the
 pitches, puts every pin on the top's tracks when the top uses the same
@@ -163,7 +166,7 @@ output has settled. The minimum delay of every budget is 0, so the top
 must hold an input until the reference arrival and may see an output move
 right after it. The budgets hold at the slow corner (SS, 0.63 V, 100 C)
 for setup and at the fast corner (FF, 0.77 V, 0 C) for hold. Sign-off of
-run 16 timed the block with the budgets listed below.
+run 17 timed the block with the budgets listed below.
 
 ==================  ======================================  =============  ==============
 interface           ports                                   clock          budget
@@ -199,25 +202,26 @@ from the port as a function of the clock slew there. The register and
 SRAM columns give the earliest early and the latest late arrival. The SRAM
 clock pins, and the late end of the models, rest on the typical-only SRAM
 views and are estimates. The figures come from ``make measure`` on the
-layout of run 16, and the model columns from the timing models of run 16
-at a clock slew of 20 ps. The clock gates of release 1.3 added about 60 ps
-to the insertion delay of ``clk_core`` against release 1.2.
+layout of run 17, and the model columns from the timing models of run 17
+at a clock slew of 20 ps. The spare groups of release 1.4 moved the
+placement and with it the clock tree, and the ``clk_core`` reference now
+lies 27.7 ps later at SS than in run 16 (379.6 ps).
 
 ==========  ======  =========  ===============  ===============  ===============
 clock       corner  reference  registers        SRAMs            model
                     (ps)       (ps)             (ps, estimate)   (ps, estimate)
 ==========  ======  =========  ===============  ===============  ===============
-clk_core    SS      379.6      357.1 to 421.6   414.0 to 463.2   352.4 to 457.2
-clk_core    TT      281.1      264.6 to 312.5   304.5 to 342.7   none written
-clk_core    FF      224.3      210.4 to 249.3   241.6 to 274.0   210.1 to 273.0
-clk_cfg     SS      62.5       59.8 to 65.2     none             59.3 to 63.3
-clk_cfg     TT      46.4       44.5 to 48.3     none             none written
-clk_cfg     FF      37.2       35.7 to 38.6     none             37.1 to 39.5
+clk_core    SS      407.3      384.9 to 451.0   440.2 to 493.9   376.1 to 483.9
+clk_core    TT      301.1      284.4 to 336.8   326.4 to 364.9   none written
+clk_core    FF      239.7      226.3 to 271.0   258.9 to 291.5   224.1 to 288.8
+clk_cfg     SS      63.5       61.0 to 65.9     none             60.1 to 63.6
+clk_cfg     TT      47.0       45.2 to 48.6     none             none written
+clk_cfg     FF      37.4       36.1 to 38.8     none             37.4 to 39.5
 ==========  ======  =========  ===============  ===============  ===============
 
-Sign-off's own extraction put the ``clk_core`` reference at 378.1 ps at
-SS and its worst port register 10.7 ps (SS), 9.4 ps (TT) and 8.4 ps (FF)
-from it in functional mode, against a limit of 41.7 ps (run 16).
+Sign-off's own extraction put the ``clk_core`` reference at 408.0 ps at
+SS and its worst port register 8.9 ps (SS), 8.8 ps (TT) and 9.6 ps (FF)
+from it in functional mode, against a limit of 41.7 ps (run 17).
 
 3.3 Port registers
 ------------------
@@ -228,30 +232,31 @@ functional mode times. An output gated by a reset also counts the last
 stage of each reset synchronizer that gates it. The arrivals at these registers are
 listed below, as the mean with the earliest early and the latest late
 arrival in parentheses, all in ps. They come from ``make measure`` on the
-layout of run 16 (``build/flow/reports/layout_measures.txt``).
+layout of run 17 (``build/flow/reports/layout_measures.txt``).
 
 ===============  =====  ==========  =========  ======================  ======================  ======================
 interface        ports  clock       registers  SS                      TT                      FF
 ===============  =====  ==========  =========  ======================  ======================  ======================
-soft input       in     clk_core    66         388.9 (381.1 to 395.1)  289.2 (283.1 to 293.7)  231.6 (226.5 to 235.2)
-soft input       out    clk_core    2          373.8 (368.6 to 379.1)  278.7 (275.2 to 282.3)  223.4 (220.6 to 226.1)
-decoded output   in     clk_core    134        374.4 (366.9 to 382.0)  276.1 (270.7 to 281.7)  219.6 (215.3 to 224.1)
-decoded output   out    clk_core    75         374.7 (367.2 to 382.0)  276.5 (271.2 to 282.3)  220.0 (215.9 to 225.8)
-register port    in     clk_cfg     42         62.5 (59.9 to 65.2)     46.4 (44.6 to 48.3)     37.2 (35.8 to 38.6)
-register port    out    clk_cfg     35         62.5 (59.8 to 65.1)     46.3 (44.5 to 48.2)     37.1 (35.7 to 38.5)
-scan chains      in     clk_core    16         381.5 (358.6 to 408.5)  282.1 (264.9 to 302.0)  224.8 (210.6 to 240.5)
-scan chains      out    clk_core    16         380.7 (358.6 to 408.6)  281.7 (264.9 to 302.1)  224.6 (210.6 to 240.6)
-scan chains      in     clk_cfg     1          62.8 (60.7 to 64.9)     46.8 (45.4 to 48.2)     37.6 (36.6 to 38.5)
-scan chains      out    clk_cfg     1          62.8 (60.8 to 64.8)     46.8 (45.5 to 48.2)     37.7 (36.8 to 38.6)
-resets           in     clk_core    1          374.6 (368.8 to 380.4)  279.8 (275.8 to 283.8)  224.6 (221.7 to 227.5)
-resets           in     clk_cfg     1          62.0 (60.0 to 64.0)     46.0 (44.7 to 47.3)     36.8 (35.9 to 37.7)
+soft input       in     clk_core    66         411.0 (399.9 to 419.3)  305.1 (297.0 to 311.0)  243.1 (236.6 to 247.7)
+soft input       out    clk_core    2          399.8 (394.2 to 404.8)  292.8 (289.1 to 296.2)  230.6 (227.9 to 233.0)
+decoded output   in     clk_core    134        400.0 (392.7 to 407.4)  297.8 (292.5 to 303.3)  238.5 (234.3 to 242.9)
+decoded output   out    clk_core    75         400.3 (393.2 to 407.3)  298.0 (289.1 to 303.2)  238.6 (227.9 to 242.8)
+register port    in     clk_cfg     42         63.5 (61.2 to 65.9)     47.0 (45.4 to 48.6)     37.5 (36.3 to 38.8)
+register port    out    clk_cfg     35         63.5 (61.0 to 65.9)     46.9 (45.2 to 48.6)     37.4 (36.1 to 38.6)
+scan chains      in     clk_core    16         409.6 (387.9 to 441.6)  302.5 (288.8 to 328.0)  240.4 (230.0 to 262.8)
+scan chains      out    clk_core    16         409.4 (387.3 to 441.5)  302.5 (288.1 to 328.0)  240.6 (230.0 to 262.8)
+scan chains      in     clk_cfg     1          63.8 (61.8 to 65.8)     47.3 (45.9 to 48.6)     37.8 (36.9 to 38.8)
+scan chains      out    clk_cfg     1          63.2 (61.4 to 65.0)     46.8 (45.6 to 48.1)     37.4 (36.5 to 38.3)
+resets           in     clk_core    1          401.4 (395.9 to 406.8)  299.3 (295.5 to 303.2)  239.9 (237.0 to 242.8)
+resets           in     clk_cfg     1          63.4 (61.5 to 65.4)     46.9 (45.6 to 48.2)     37.5 (36.5 to 38.4)
 ===============  =====  ==========  =========  ======================  ======================  ======================
 
-Every mean lies within 9.3 ps of its clock's reference. On ``clk_core``
-the input stream registers arrive late by 7.3 to 9.3 ps, the output
-registers and the reset synchronizer early by up to 5.9 ps, and the scan
-chain ends late by 0.3 to 1.9 ps. On ``clk_cfg`` every mean lies within
-0.4 ps of the reference.
+Every mean lies within 9.1 ps of its clock's reference. On ``clk_core``
+the input stream registers arrive late by 3.5 to 4.0 ps, the registers of
+``llr_ready`` and of the decoded output early by 1.1 to 9.1 ps, the reset
+synchronizer between 5.9 ps early and 0.2 ps late, and the scan chain
+ends late by 0.8 to 2.3 ps. On ``clk_cfg`` every mean lies within 0.4 ps
+of the reference.
 ``dec_ready`` has no register of its own and reaches 134 registers of the
 output queue (block specification, section 6). ``scan_en`` and
 ``scan_mode`` reach no register in functional mode, where they are held
@@ -280,20 +285,20 @@ VSS     M9     29.76, 72.96, 116.16, 159.36, 202.56, 245.76          28.35, 85.0
 
 The static drop is held to 3% per rail at the typical corner (0.70 V),
 counted from the feed points. The block's share of it, from sign-off's
-drop check of run 16 on the workload's power, is given below. Both
+drop check of run 17 on the workload's power, is given below. Both
 figures are estimates, since the SRAM power rests on their typical-only
 views.
 
 ======  ===========  ===============  ====================  ====================
 rail    block drop   worst cell at    left to the top       source
 ======  ===========  ===============  ====================  ====================
-VDD     2.19%,       (58.4, 171.5)    0.81%, 5.6 mV         run 16, estimate
-        15.4 mV
-VSS     2.20%,       (58.0, 113.4)    0.80%, 5.6 mV         run 16, estimate
-        15.4 mV
+VDD     2.08%,       (58.5, 220.6)    0.92%, 6.4 mV         run 17, estimate
+        14.6 mV
+VSS     2.17%,       (58.4, 112.3)    0.83%, 5.8 mV         run 17, estimate
+        15.2 mV
 ======  ===========  ===============  ====================  ====================
 
-The controller's grid may therefore add at most 0.81% on VDD and 0.80% on
+The controller's grid may therefore add at most 0.92% on VDD and 0.83% on
 VSS between its bumps and the feed points of each instance, if the cells
 are to stay within 3% in all.
 
@@ -329,9 +334,10 @@ load, message, update, group, out   slot cycles 36, 39 to 46, 40 to 50, 47 to 50
 While no frame is in the block, only the 640 registers of the schedule,
 register file, input port, syndrome unit and reset logic on ``clk_core``
 and the 82 registers of ``clk_cfg`` take clock edges: 722 of 25,340 (2.85%) of the
-registers of the routed netlist (``make idle-clock``). On the workload
-the cells draw 35.71 mW of the block's 144.45 mW at the typical corner
-(run 16, estimate).
+registers of the routed netlist (``make idle-clock``, run 17). The 274
+free spare flops (section 7.1) have tied clock pins and are not counted.
+On the workload the cells draw 35.63 mW of the block's 144.37 mW at the
+typical corner (run 17, estimate).
 
 
 5. Test and reset
@@ -341,24 +347,26 @@ the cells draw 35.71 mW of the block's 144.45 mW at the typical corner
 --------
 
 The block has 17 scan chains. Chains 0 to 15 hold the ``clk_core`` flops,
-1578 or 1579 each, and chain 16 holds the 82 ``clk_cfg`` flops (run 16).
+1578 or 1579 each, and chain 16 holds the 82 ``clk_cfg`` flops (run 17).
+The 274 free spare flops (section 7.1) are on no chain.
 The chains are stitched leaf by leaf of the clock tree, so their order
 follows the tree, not the placement, and it changes with every layout.
 ``scan_in[n]`` and ``scan_out[n]`` are the ends of chain n. In shift mode
 ``scan_en`` and ``scan_mode`` are 1, both clocks run at 10 ns and both
 resets are held at 1, since scan mode would otherwise hand them straight
 to every register. ``scan_en`` also holds every clock gate open. Shift
-mode met setup by 145.4 ps at SS and hold by 6.7 ps at FF (run 16). The
-hold figure equals the functional one. Its worst path runs from the port
-``cfg_we`` to its register in the register port and touches no SRAM, so
-the figure is not an estimate. The hold margins of the paths
-into the SRAMs are at least as large but rest on their typical-only
-views, and are estimates.
+mode met setup by 171.5 ps at SS and hold by 8.2 ps at FF (run 17). The
+hold figure equals the functional one. Its worst path is not a port path
+but a scan link in posterior lane 1 of the check-node unit, from
+``merge_keys[31]`` straight to the scan input of ``merge_keys[17]``, and
+touches no SRAM, so the figure is not an estimate. The hold margins of
+the paths into the SRAMs are at least as large but rest on their
+typical-only views, and are estimates.
 
 In functional use ``scan_en``, ``scan_mode`` and every ``scan_in`` must be
 held at 0, as the functional constraints assume, and ``scan_out`` may be
 left open. Capture mode was not simulated on the netlist (runs 13 to
-16). The scan-mode reset bypass was run on the routed netlist only by
+17). The scan-mode reset bypass was run on the routed netlist only by
 sign-off's gate-level runs of the scan_reset case, which have no cell
 delays. The top's test patterns are therefore the first to exercise
 capture mode and the first to run the bypass with delays.
@@ -396,7 +404,7 @@ top tells the four instances apart by their ports.
 The views describe the block as routed and are written from the finished
 layout by ``make views``, into the ``views`` folder of the build. They must
 be written again after every layout run. ``make views-check`` holds them to
-the layout (section 6.4). The views of run 16 were written from its
+the layout (section 6.4). The views of run 17 were written from its
 final layout and passed the check, and the bad-input twin failed on both
 of its inputs.
 
@@ -487,7 +495,7 @@ The models leave out the following, which the top must cover itself:
 * drivers of the input ports,
 * on-chip variation derates, the SRAMs' 10% among them, since the arcs of
   the run 10 models came out the same with and without the block's
-  derates (not repeated on the models of runs 13 to 16),
+  derates (not repeated on the models of runs 13 to 17),
 * path exceptions given with ``-through`` or ``-to``, which the model
   writer does not carry over, so that such paths are held to the ordinary
   clock relation (the loose bound on the scan chain outputs among them),
@@ -549,3 +557,103 @@ which runs ``python3 -m unittest discover -s tests/model`` and the bank
 schedule check. ``python3 model/make_cases.py`` writes the testbench cases
 of ``tests/cases`` again from their fixed seeds. Its encoder also needs
 NumPy.
+
+7. Spare cells and metal-only changes
+=====================================
+
+7.1 Spare groups
+----------------
+
+The block carries 137 groups of spare cells for a fix in metal alone
+(run 17). Each group holds the 19 cells below, in three rows of 3.24 um.
+The logic spares are LVT, which keeps the SLVT share down, and their x1
+and x2 drives serve the short wires of a local fix at SS.
+
+========  ======================  =====================================================
+kind      cell                    reason
+========  ======================  =====================================================
+inv2      INVx2_ASAP7_75t_L       inversion, and the polarity of a paired net
+inv4      INVx4_ASAP7_75t_L       an inverter for a longer wire or more loads
+buf2      BUFx2_ASAP7_75t_L       buffering, and a split of a net's loads
+buf4      BUFx4_ASAP7_75t_L       a stronger buffer
+nand2     NAND2x1_ASAP7_75t_L     general logic, and any gate built from spares
+nor2      NOR2x1_ASAP7_75t_L      general logic
+and2      AND2x2_ASAP7_75t_L      enables and qualifiers
+or2       OR2x2_ASAP7_75t_L       merged conditions
+aoi21     AOI21x1_ASAP7_75t_L     and-or in one stage
+oai21     OAI21x1_ASAP7_75t_L     or-and in one stage
+xor2      XOR2x2_ASAP7_75t_L      compares, parity and count bits
+ao22      AO22x1_ASAP7_75t_L      a 2:1 selector, with an inverter on the select
+hb1       HB1xp67_ASAP7_75t_R     hold delay, since no cell can be added in metal
+hb2       HB2xp67_ASAP7_75t_R     a longer hold delay
+flop0/1   SDFHx1_ASAP7_75t_L      two registers of the design's scan kind
+icg       ICGx2_ASAP7_75t_R       a clock gate of the design's kind
+tielo     TIELOx1_ASAP7_75t_L     the tie of every spare input of the group
+tiehi     TIEHIx1_ASAP7_75t_L     a constant one for an input that a fix releases
+========  ======================  =====================================================
+
+The kit's scan flops have no reset, so a register that needs one takes it
+from spare gates. The groups stand on a lattice of 21.6 um, moved into
+the channels beside the SRAM columns where a point falls on a macro, and
+are added until every cell is within reach. In run 17 every standard cell
+lies within 26.24 um (Manhattan, centre to centre) of each member of some
+group, against a bar of 30 um, and the 2,603 spares take 331.6 um2, 1.62%
+of the standard-cell area. The groups are the dark boxes of the README's
+picture.
+
+A spare is named ``spare_cCC_rRR_KIND``, where CC and RR count half
+pitches of 10.8 um from the core's lower left corner, so that the name
+gives the place. Every input of a group is on the net
+``spare_cCC_rRR_low`` of its own TIELO cell, and every output is open. A
+free spare flop (the prefix, with its clock pin on a tie net) is on no
+scan chain and no clock tree. The spares are FIRM in the database, and
+the logic spares and tie cells carry dont_touch. Together they draw
+0.003 mW of leakage at TT.
+
+7.2 Metal-only ECO
+------------------
+
+A fix after tape-out is made as follows. The masks of M6 and above, the
+base layers and the pins stay as they are, so only the masks of M1 to M5
+and their vias are made again.
+
+1. The fixed RTL is synthesized by the project's synthesis script.
+2. ``scripts/eco_patch.py`` compares the synthesized fix with the base's
+   final netlist. Registers are paired by name, and the nets of the
+   changed cones by random simulation signatures (or their complements).
+   Only the logic left unpaired is mapped onto the spare kinds and placed
+   on the nearest free spares. A new register takes a spare flop and its
+   name, is clocked from the nearest leaf behind the clock gate of the
+   registers that it joins, and is stitched into that leaf's scan chain.
+   The patched netlist is proved equal to the fixed RTL before the patch
+   is written.
+3. The ECO stage (``flow/eco_metal.tcl``) applies the patch to the base's
+   final database. It refuses a patch that changes a cell's type, place
+   or existence, uses more than 32 spares or touches more than 2,500 um
+   of nets. It routes only the changed nets, with every other net held
+   as fixed wiring, below M6. It times setup at SS and hold at FF in both
+   modes on the extraction, mends hold with spare delay cells, and
+   refuses a patch that still misses.
+4. Sign-off judges the result with a second configuration that holds the
+   base layers, the pins, their order, the outline and M6 to V7 against
+   the base (``signoff/ldpc_dec_eco_drill.toml``).
+
+Adding a spare flop to a chain adds one inversion to it, since the scan
+flops have only QN, so the top's test patterns must be written from the
+changed netlist. The drill of run 18 carried the procedure through on a
+copy of the block with a planted bug (section 7.3).
+
+7.3 ECO drill
+-------------
+
+The procedure was carried through on a copy of the block whose output
+unit takes the last-beat flag one word late, a bug that fails every run
+of the locked testbench (run 18). The base was laid out from that copy by
+the release flow, and the fix, one register and its compare logic, took
+nine spares of one group and its neighbours: a flop and eight gates of
+five kinds, with nine nets of the base reused and 339 um of touched nets.
+The stage rerouted 26 nets on M1 to M5 in 96 s and left timing as the
+base had it. Sign-off of the result, with the base layers, pins, outline
+and M6 to V7 held, passed frozen, equiv and rtl against the release RTL,
+the locked testbench in gate simulation, timing in both modes (hold at FF
++3.6 ps, setup at SS +17.7 ps), drc and lvs.
