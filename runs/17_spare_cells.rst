@@ -171,9 +171,11 @@ idle clock coverage, netlist     at most 10%           2.85%       2.85%
 spare reach                      at most 30 um                     26.24 um
 spare share                      1% to 2%                          1.62%
 bench cycles (iteration, loop)   unchanged             2,874, 54   2,874, 54
+CI on a clean clone              under 3,600 s         2,914 s     2,256 s
 ===============================  ====================  ==========  ==========
 
-The loops and the gate enables come from ``scripts/loop_report.tcl`` on
+CI (``.ci/run``) passed on a clean clone of 75683c5 with an empty HOME,
+with no other job on the machine. The loops and the gate enables come from ``scripts/loop_report.tcl`` on
 the final DEF with the sign-off's SS parasitics. It now leaves out the
 free spare clock gates, whose clocks are tied, so it counts the same 34
 gates as in run 16. The bench figures, the mutant draw (27 of 30, 17 of
@@ -195,5 +197,3 @@ and drop.
 * The reach of 30 um is held by the final places of this layout. A new
   placement moves the lattice points that fall on macros, and the check
   is run again on every layout.
-* CI on a clean clone of the release commit was not timed in this run.
-  It runs when the release lands.
