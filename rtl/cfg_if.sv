@@ -21,6 +21,7 @@ module cfg_if (
 
   logic sampled_req;
   logic acknowledged;
+  logic ack_seen;
   logic start;
   logic complete;
   logic finish;
@@ -30,8 +31,18 @@ module cfg_if (
     sampled_req <= cfg_req;
   end
 
+  // An acknowledge stays seen until cfg_req is sampled at 0, through any
+  // reset, so that a cfg_req held after its cfg_ack starts nothing: the
+  // access is done and its fields are the user's again. The register has
+  // no reset, since either reset may fall between the acknowledge and the
+  // fall of cfg_req. A cfg_req at 0 for one edge clears it, which the
+  // interface asks of the user at power-up.
+  always_ff @(posedge clk) begin
+    ack_seen <= sampled_req & (ack_seen | cfg_ack);
+  end
+
   // handshake
-  assign start    = ~request & sampled_req & ~acknowledge;
+  assign start    = ~request & sampled_req & ~acknowledge & ~ack_seen;
   assign complete = request & acknowledge & ~acknowledged;
   assign finish   = acknowledged & ~sampled_req;
 
