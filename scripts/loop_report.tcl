@@ -24,11 +24,15 @@ read_sdc constraints/func.sdc
 # Loop registers
 # ------------------------------------------------------------------------------
 
-# The bubble pointers of every ECN and the sorted list of every posterior
-# lane close the two one-cycle loops.
+# ECN loop: in one cycle the compare picks the least bubble, and the
+# successor, formed through the column select and the saturating adder,
+# replaces it. Its registers are every register that this cycle writes in
+# each ECN: the bubble sums, the output entry, the column pointers and the
+# active flag that the pointers end. Insertion loop: the sorted list of
+# every posterior lane and its valid bits.
 set loops {
-    ecn_bubble       {{u_ecn\.column[01]}}
-    post_insertion   {{u_post_lane\.list\\?\[}}
+    ecn_bubble       {{u_ecn\.(candidate[01]|c_entry|column[01]|active)}}
+    post_insertion   {{u_post_lane\.list(_valid)?\\?\[}}
 }
 
 set block [ord::get_db_block]
