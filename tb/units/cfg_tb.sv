@@ -21,6 +21,8 @@ module cfg_tb;
 
   localparam logic [7:0] ADDR_CONTROL  = 8'h01;
   localparam logic [7:0] ADDR_MAX_ITER = 8'h02;
+  localparam logic [7:0] ADDR_OFFSET_V = 8'h03;
+  localparam logic [7:0] ADDR_OFFSET_C = 8'h04;
   localparam logic [7:0] ADDR_SCRATCH  = 8'h0D;
 
   localparam int CORE = 1;
@@ -278,6 +280,16 @@ module cfg_tb;
     expected[5] = {28'd0, frames_held, sending, decoding};
   endfunction
 
+  // value that a write leaves in a read-write register
+  function automatic logic [31:0] written(input logic [7:0] address, input logic [31:0] data);
+    case (address)
+      8'h02:   return {27'd0, data[4:0]};
+      8'h03:   return {26'd0, data[5:0]};
+      8'h04:   return {26'd0, data[5:0]};
+      default: return data;
+    endcase
+  endfunction
+
   function automatic void model_write(input logic [7:0] address, input logic [31:0] data);
     case (address)
       8'h01: begin
@@ -287,10 +299,7 @@ module cfg_tb;
           end
         end
       end
-      8'h02:   expected[2] = {27'd0, data[4:0]};
-      8'h03:   expected[3] = {26'd0, data[5:0]};
-      8'h04:   expected[4] = {26'd0, data[5:0]};
-      8'h0D:   expected[13] = data;
+      8'h02, 8'h03, 8'h04, 8'h0D: expected[4'(address)] = written(address, data);
       default: ;
     endcase
   endfunction
@@ -385,6 +394,8 @@ module cfg_tb;
   realtime user_done_time     = -1.0;
   int      acked_before_reset = 0;
   int      acked_after_reset  = 0;
+  int      held_past_reset    = 0;
+  int      lowered_in_reset   = 0;
   int      last_latency;
   int      latency_min        = 1000;
   int      latency_max        = 0;
@@ -513,6 +524,14 @@ module cfg_tb;
       end
     join
   endtask
+
+  function automatic string reset_name(input int kind);
+    case (kind)
+      CORE:    return "core";
+      CFG:     return "cfg";
+      default: return "core and cfg";
+    endcase
+  endfunction
 
   task automatic wait_reset_done();
     while (core_reset | port_reset) begin
@@ -773,6 +792,216 @@ module cfg_tb;
     check_all();
   endtask
 
+  // A reset falls `offset` clk_cfg cycles after cfg_ack rises, while the
+  // user still holds cfg_req and has already put other fields on the pins.
+  // cfg_req falls `hold` cycles after the reset pins rise, and the next
+  // access starts `gap` cycles after cfg_ack is seen at 0. The held cfg_req
+  // must start nothing, and the next access must get the next cfg_ack.
+  task automatic test_reset_after_ack(input int kind, input int offset, input int hold, input int gap);
+    logic [7:0]  read_write [5] = '{ADDR_MAX_ITER, ADDR_OFFSET_V, ADDR_OFFSET_C, ADDR_SCRATCH, ADDR_SCRATCH};
+    logic [31:0] max_before;
+    logic        first_we;
+    logic [7:0]  first_addr;
+    logic [31:0] first_data;
+    logic        late_we;
+    logic [7:0]  late_addr;
+    logic [31:0] late_data;
+    logic        next_we;
+    logic [7:0]  next_addr;
+    logic [31:0] next_data;
+    logic [31:0] rdata;
+    realtime     core_release;
+    int          rises;
+    int          waited;
+    string       name;
+
+    prepare(max_before);
+    name = $sformatf("%s reset %0d cycles after cfg_ack, cfg_req held %0d cycles after it",
+                     reset_name(kind), offset, hold);
+
+    // first access
+    first_we   = ($urandom_range(0, 3) != 0);
+    first_addr = first_we ? read_write[$urandom_range(0, 4)] : 8'($urandom_range(0, 13));
+    first_data = $urandom;
+    rises      = ack_rises;
+    @(negedge clk_cfg);
+    cfg_req   = 1'b1;
+    cfg_we    = first_we;
+    cfg_addr  = first_addr;
+    cfg_wdata = first_data;
+    waited    = 0;
+    do begin
+      @(negedge clk_cfg);
+      waited++;
+      if (waited > ACCESS_LIMIT) begin
+        fail($sformatf("%s: no cfg_ack for the first access", name));
+        break;
+      end
+    end while (~cfg_ack);
+    if (~first_we & (cfg_rdata !== model_read(first_addr))) begin
+      fail($sformatf("%s: read 0x%02h gave 0x%08h, expected 0x%08h", name, first_addr, cfg_rdata, model_read(first_addr)));
+    end
+
+    // final state, with the write done before the reset
+    if (first_we) begin
+      model_write(first_addr, first_data);
+    end
+    if (kind != CFG) begin
+      model_core_reset();
+    end
+
+    // Fields put on the pins after cfg_ack, chosen so that a write of them
+    // would show in the register.
+    case ($urandom_range(0, 2))
+      0: begin
+        late_we   = first_we;
+        late_addr = first_addr;
+      end
+      1: begin
+        late_we   = first_we;
+        late_addr = read_write[$urandom_range(0, 4)];
+      end
+      default: begin
+        late_we   = 1'b1;
+        late_addr = read_write[$urandom_range(0, 4)];
+      end
+    endcase
+    do begin
+      late_data = $urandom;
+    end while (late_we & (written(late_addr, late_data) == model_read(late_addr)));
+
+    // reset in the acknowledge phase
+    fork
+      begin
+        if (offset == 0) begin
+          #($urandom_range(1, 1999));
+        end else begin
+          repeat (offset) begin
+            @(posedge clk_cfg);
+          end
+          #($urandom_range(1, 3999));
+        end
+        apply_reset(kind, $urandom_range(0, 2), 1'($urandom), core_release);
+      end
+      begin
+        if ($urandom_range(0, 1) == 1) begin
+          @(negedge clk_cfg);
+        end
+        cfg_we    = late_we;
+        cfg_addr  = late_addr;
+        cfg_wdata = late_data;
+      end
+    join
+
+    // end of the held request
+    @(negedge clk_cfg);
+    repeat (hold) begin
+      @(negedge clk_cfg);
+    end
+    if (port_reset) begin
+      lowered_in_reset++;
+    end else begin
+      held_past_reset++;
+    end
+    cfg_req   = 1'b0;
+    cfg_we    = 1'($urandom);
+    cfg_addr  = 8'($urandom);
+    cfg_wdata = $urandom;
+    waited    = 0;
+    do begin
+      @(negedge clk_cfg);
+      waited++;
+      if (waited > ACCESS_LIMIT) begin
+        fail($sformatf("%s: cfg_ack stays 1 after cfg_req fell", name));
+        break;
+      end
+    end while (cfg_ack);
+    repeat (gap) begin
+      @(negedge clk_cfg);
+    end
+
+    // cfg_ack is 0 here unless the port acknowledges without a request, so
+    // the count is complete.
+    if (cfg_ack) begin
+      fail($sformatf("%s: cfg_ack is 1 after it was seen at 0, with no request", name));
+    end
+    if (ack_rises != rises + 1) begin
+      fail($sformatf("%s: cfg_ack rose %0d times for one access, the held cfg_req was carried out again",
+                     name, ack_rises - rises));
+    end
+
+    // next access
+    case ($urandom_range(0, 2))
+      0: begin
+        next_we   = 1'b0;
+        next_addr = 8'h00;
+      end
+      1: begin
+        next_we   = 1'b0;
+        next_addr = late_addr;
+      end
+      default: begin
+        next_we   = 1'b1;
+        next_addr = read_write[$urandom_range(0, 4)];
+      end
+    endcase
+    next_data = $urandom;
+    rises     = ack_rises;
+    cfg_req   = 1'b1;
+    cfg_we    = next_we;
+    cfg_addr  = next_addr;
+    cfg_wdata = next_data;
+    waited    = 0;
+    do begin
+      @(negedge clk_cfg);
+      waited++;
+      if (waited > ACCESS_LIMIT) begin
+        fail($sformatf("%s: no cfg_ack for the next access", name));
+        break;
+      end
+    end while (~cfg_ack);
+    rdata     = cfg_rdata;
+    cfg_req   = 1'b0;
+    cfg_we    = 1'($urandom);
+    cfg_addr  = 8'($urandom);
+    cfg_wdata = $urandom;
+    waited    = 0;
+    do begin
+      @(negedge clk_cfg);
+      waited++;
+      if (waited > ACCESS_LIMIT) begin
+        fail($sformatf("%s: cfg_ack stays 1 after the next access", name));
+        break;
+      end
+    end while (cfg_ack);
+    if (ack_rises != rises + 1) begin
+      fail($sformatf("%s: next access acknowledged %0d times", name, ack_rises - rises));
+    end
+
+    // outcome of the next access
+    if (~next_we & (rdata !== model_read(next_addr))) begin
+      fail($sformatf("%s: next access, a read of 0x%02h, gave 0x%08h, expected 0x%08h",
+                     name, next_addr, rdata, model_read(next_addr)));
+    end
+    if (next_we) begin
+      model_write(next_addr, next_data);
+      plain_access(1'b0, next_addr, $urandom, rdata);
+      if (rdata !== model_read(next_addr)) begin
+        fail($sformatf("%s: next access, a write of 0x%08h to 0x%02h, left 0x%08h",
+                       name, next_data, next_addr, rdata));
+      end
+    end
+
+    // nothing written from the pins after cfg_ack
+    if (late_we & ~(next_we & (next_addr == late_addr))) begin
+      plain_access(1'b0, late_addr, $urandom, rdata);
+      if (rdata === written(late_addr, late_data)) begin
+        fail($sformatf("%s: 0x%02h holds 0x%08h, put on the pins after cfg_ack", name, late_addr, rdata));
+      end
+    end
+    check_all();
+  endtask
+
   task automatic test_scan_bypass();
     @(negedge clk_cfg);
     scan_mode = 1'b1;
@@ -842,12 +1071,21 @@ module cfg_tb;
       end
     end
 
+    for (int kind = CORE; kind <= BOTH; kind++) begin
+      for (int offset = 0; offset <= 4; offset++) begin
+        for (int hold = 0; hold <= 12; hold++) begin
+          test_reset_after_ack(kind, offset, hold, (hold % 2 == 0) ? 0 : $urandom_range(1, 4));
+        end
+      end
+    end
+
     test_random_accesses(50);
     test_scan_bypass();
     test_random_accesses(10);
 
     $display("access time %0d to %0d clk_cfg cycles, isolated %0d", latency_min, latency_max, isolated_latency);
     $display("reset tests acknowledged before the core reset ended %0d, after %0d", acked_before_reset, acked_after_reset);
+    $display("resets after cfg_ack with cfg_req held past the port reset %0d, lowered within it %0d", held_past_reset, lowered_in_reset);
     $display("%0d acknowledged accesses, %0d errors", ack_rises, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
