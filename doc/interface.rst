@@ -62,9 +62,30 @@ never waits for ``dec_ready`` before it raises ``dec_valid``.
 
 A frame is the sequence of beats up to and including the beat with
 ``llr_last`` = 1. The format of a frame and the framing rule are given in
-the block specification (sections 2.2 and 3.9). The block holds two
-frames: one being decoded and one loaded or loading. ``llr_ready`` is 0
-while both slots are full, and while the core domain is in reset.
+the block specification (sections 2.2 and 3.9). Frames pass through the
+places below in input order, and a frame moves on as soon as the next
+place is free.
+
+================  ============================================  ============================================
+place             holds                                         frees when
+================  ============================================  ============================================
+hold              one beat, taken while no slot was free        a slot frees and the beat is written to it
+soft-input slots  two frames, loaded beat by beat               a codeword's fill ends, or a framing-error
+                                                                frame moves to the output
+decoder           one codeword, from the start of its fill to   its dump ends
+                  the end of its dump into the output
+output            one frame being sent and the next frame,      the last beat of the frame being sent is
+                  which waits for it                            taken
+================  ============================================  ============================================
+
+Later frames therefore load while earlier ones are decoded or sent. A
+codeword's dump also needs the output macro, which the frame being sent
+releases when at most two of its beats are left.
+
+``llr_ready`` is 0 while both slots are full or the hold is taken, and
+while the core domain is in reset. It falls only after the ``clk_core``
+edge at which the second slot fills, so a beat taken at that edge waits in
+the hold until a slot is freed.
 
 2.3 Decoded output
 ------------------
@@ -132,14 +153,34 @@ address  name                  type  reset       function
 =======  ====================  ====  ==========  ==========================================
 
 The counters at 0x06 to 0x09 count up by one per event and wrap at
-2^32. LAST_ITERATIONS is updated when a codeword finishes decoding.
-MAX_ITERATION_CYCLES and MAX_POSTERIOR_LOOP keep the largest value
-measured, and are updated as each iteration or loop ends. A write of 1 to CONTROL bit 0 clears 0x06 to 0x0C. When a
-clear and an update fall in the same cycle, the clear wins.
+2^32. FRAMES_IN and FRAMING_ERRORS count a frame when its last beat
+reaches a soft-input slot (section 2.2), so a last beat that waits in the
+hold is counted only when a slot is freed. LAST_ITERATIONS is updated
+when a codeword finishes decoding. MAX_ITERATION_CYCLES and
+MAX_POSTERIOR_LOOP keep the largest value measured, and are updated as
+each iteration or loop ends. A write of 1 to CONTROL bit 0 clears 0x06 to
+0x0C. When a clear and an update fall in the same cycle, the clear wins.
 
-MAX_ITER, OFFSET_V and OFFSET_C take effect at the start of the next
-codeword, so writes during decoding never change the codeword being
-decoded.
+The fields of STATUS follow the places of section 2.2, as given below.
+
+====  ===========  ==================================================================
+bits  field        value
+====  ===========  ==================================================================
+0     decoding     1 from the start of a codeword's fill to the end of its dump
+1     sending      1 while the output sends a frame, from a few cycles before its
+                   first beat is offered until its last beat is taken
+3:2   frames held  number of full soft-input slots, 0 to 2
+====  ===========  ==================================================================
+
+A slot is full from the time the last beat of a frame reaches it until
+the fill of the codeword ends, or until the framing-error frame moves to
+the output. A
+frame still loading, a beat in the hold and a codeword past its fill are
+not counted in bits 3:2. A framing-error frame never sets bit 0.
+
+MAX_ITER, OFFSET_V and OFFSET_C are sampled when a codeword's fill
+starts, which is when STATUS bit 0 rises, and hold for that codeword. A
+write during the fill or the decoding applies to the next codeword.
 
 3.3 Figures
 -----------
