@@ -116,8 +116,14 @@ A framing-error frame carries zeros on ``dec_data``.
 An access is a four-phase handshake on ``clk_cfg``. The user raises
 ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and holds all
 four until ``cfg_ack`` is 1. ``cfg_rdata`` is valid while ``cfg_ack`` is
-1. The user then lowers ``cfg_req``, and the block lowers ``cfg_ack``. A
-new access starts only after ``cfg_ack`` has been seen at 0.
+1, and during the acknowledge of a write it holds the register's value
+before the write. The user then lowers ``cfg_req``, and the block lowers
+``cfg_ack``. A new access starts only after ``cfg_ack`` has been seen at 0.
+
+After power-up, ``cfg_req`` must be 0 at one ``clk_cfg`` edge or more
+before the first access. The register that marks an access as done
+across a reset (section 4.2) has no reset, and a ``cfg_req`` sampled at 0
+clears it.
 
 The access is carried out in ``clk_core``. Its request and acknowledge
 cross through two-flop synchronizers, and address and data are held
@@ -213,29 +219,41 @@ The effect of each reset is given below.
 event                        outcome
 ===========================  ================================================================
 ``rst_core_n`` alone         Decoding, framing, output and the core registers return to their
-                             reset state. Frames held or loading are dropped and are never
-                             output. The reset reaches the core logic on the second
-                             ``clk_core`` edge after ``rst_core_n`` falls, and ``llr_ready``
-                             and ``dec_valid`` are 0 just after that edge until the reset
-                             ends. A register access
-                             in progress is abandoned. ``cfg_ack`` is 0 from the third
-                             ``clk_cfg`` edge after ``rst_core_n`` falls until the core reset
-                             has ended in ``clk_cfg``, and an access whose ``cfg_req`` is
-                             still held then is carried out again and acknowledged.
+                             reset state. Every frame whose last output beat had not been
+                             taken before ``rst_core_n`` fell is lost, whether it was
+                             loading, held, being decoded or being sent. The reset reaches
+                             the core logic on the second ``clk_core`` edge after
+                             ``rst_core_n`` falls and ends there on the second ``clk_core``
+                             edge after the pin rises. ``llr_ready`` and ``dec_valid`` are 0
+                             from the first of these edges until the reset ends. In
+                             ``clk_cfg`` the reset acts from the third edge after
+                             ``rst_core_n`` falls at the latest, and ``cfg_ack`` is 0 from
+                             there. It ends in ``clk_cfg`` on the second edge after it has
+                             ended in ``clk_core``. A register access in progress is
+                             abandoned, with the outcome given below.
 ``rst_cfg_n`` alone          The register-port side returns to idle and ``cfg_ack`` is 0.
                              A write already passed to ``clk_core`` completes there. Decoding
-                             and the streams continue. ``cfg_req`` held across the reset
-                             starts a new access after it.
+                             and the streams continue.
 both                         Both of the above. The order in which they end is free.
 ===========================  ================================================================
 
+A register access that either reset meets, or both, ends in one of two
+ways. An access whose ``cfg_ack`` had been 1 is done, and a ``cfg_req``
+still held across or after the reset starts nothing. The next access
+starts only after ``cfg_req`` has been sampled at 0, so the user lowers
+``cfg_req``, sees ``cfg_ack`` at 0 and may then raise the next access at
+once. An access that a reset cut before its ``cfg_ack`` rose is carried
+out again after the reset, with the fields that the user still holds,
+and acknowledged once. After a core reset it starts at the first
+``clk_cfg`` edge after the reset has ended in ``clk_cfg``, at the
+earliest.
+
 No port accepts a transfer while the logic behind it is in reset. A beat
 taken at the first or second ``clk_core`` edge after ``rst_core_n``
-falls, before the reset reaches the core logic, belongs to a dropped
-frame. A sender
-that resends after a reset must therefore resend whole frames, starting
-with the frame that was loading. The same holds for an output beat taken
-at those edges: its frame is not completed.
+falls, before the reset reaches the core logic, belongs to a lost frame,
+and an output beat taken at those edges does not complete its frame. A
+sender that resends after a core reset must therefore resend whole
+frames, starting with the oldest frame whose output did not complete.
 
 4.3 Minimum lengths
 -------------------
