@@ -372,14 +372,20 @@ sign-off's gate-level runs of the scan_reset case, which have no cell
 delays. The top's test patterns are therefore the first to exercise
 capture mode and the first to run the bypass with delays.
 
-5.2 Resets
-----------
+5.2 Clocks and resets
+---------------------
 
 Each reset pin is asynchronous and is synchronized in its own domain, and
 ``scan_mode`` = 1 bypasses the synchronizers. The clock of each domain must
 run while its reset is held, and ``clk_cfg`` must also run during a core
-reset, since the core reset crosses into that domain. The minimum low times are given below (Kailua-LDPC decoder
-interface specification, section 4.3). Either reset may end first.
+reset, since the core reset crosses into that domain. Outside these resets
+either clock may stop, and either may run slower than its rated frequency
+(section 3.1). While ``clk_core`` is stopped, the streams stop and a
+register access waits for it. The edge counts of the interface
+specification, section 4, hold at the rated frequencies only.
+
+The minimum low times are given below (Kailua-LDPC decoder interface
+specification, section 4.3). Either reset may end first.
 
 ==============  =============================================
 reset           minimum low time
