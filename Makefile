@@ -354,7 +354,8 @@ spend-bad-origin: spend
 # Tests and sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: ci layout-checks-compact test-model test-units function layout-checks equivalence signoff
+.PHONY: ci layout-checks-compact test-model test-units spacing function layout-checks equivalence \
+        signoff
 
 SIGNOFF_CONFIG := signoff/$(OUTLINE).toml
 SIGNOFF_ARGS   := -D flow=$(BUILD_DIR)
@@ -369,6 +370,13 @@ test-model:
 test-units:
 	tests/units/run.sh
 	tests/units/run_cfg.sh
+
+# Spacing of output frames whose codewords never converge, at MAX_ITER 1 to
+# 3 with dec_ready held at 1. It takes about 4 minutes and stays out of CI.
+SPACING_BUILD ?= build/spacing
+
+spacing:
+	BUILD=$(SPACING_BUILD) tests/throughput/run.sh
 
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(FUNCTION_CORES) --only lock,design,bench,coverage,mutants \
