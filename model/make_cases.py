@@ -258,7 +258,8 @@ word   value
 =====  =========================================================
 
 The registers must be written before the first beat is sent, because they
-are sampled when a codeword starts decoding.
+are sampled when the fill of a codeword starts, which is when STATUS bit 0
+rises.
 """
 
 
