@@ -591,9 +591,12 @@ def signature_key(array):
 # Changed points and the walk back
 # ==============================================================================
 
+DESCENT_LIMIT = 4
+
+
 class Point:
-    """A point whose value the fix changes: a register's D pin, a macro or
-    clock-gate input, or a primary output."""
+    """A point whose value the fix changes: a register's D pin or a gate
+    input in its cone, a macro or clock-gate input, or a primary output."""
 
     def __init__(self, kind, name, pin, fixed_net):
         self.kind = kind
@@ -666,7 +669,13 @@ class Walk:
                 self.new_registers.append(name)
                 continue
             if not np.array_equal(self.fixed_sim.next_state[name], self.base_sim.next_state[twin]):
-                self.points.append(Point("register", twin, "D", instance.pins["D"]))
+                moves = [(twin, "D", instance.pins["D"])]
+                if (self.base_sim.register_polarity(base.instance(twin).master)
+                        == self.fixed_sim.register_polarity(instance.master)):
+                    moves = self._deeper(twin, "D", base.instance(twin).pins["D"], instance.pins["D"], 0)
+                for base_instance, pin, net in moves:
+                    kind = "register" if base_instance == twin else "logic"
+                    self.points.append(Point(kind, base_instance, pin, net))
         for bit in fixed.outputs:
             if pin_base(bit) in self.skip_ports:
                 continue
@@ -688,6 +697,65 @@ class Walk:
                     raise EcoError(f"{name}/{pin} is open in the base")
                 if self._differs(net, base_pins[pin]):
                     self.points.append(Point(kind, name, pin, net))
+
+    # A changed register keeps the base's gates in its D cone where the two
+    # netlists drive a net with the same gate: only the inputs that differ
+    # move, so a changed enable shared by a register bank costs one new net
+    # and not a new gate for each register.
+    def _same_gate(self, base_instance, fixed_instance):
+        base_cell = self.base.cell(base_instance)
+        fixed_cell = self.fixed.cell(fixed_instance)
+        return (sorted(base_cell.inputs()) == sorted(fixed_cell.inputs())
+                and base_cell.function == fixed_cell.function)
+
+    def _behind_buffers(self, net):
+        """The base net behind a chain of buffers that feed nothing else."""
+        base = self.base
+        while len(base.loads.get(net, [])) == 1:
+            source = base.driver.get(net)
+            if not source or source[0] == "<port>" or base.kind.get(source[0]) != "logic":
+                break
+            cell = base.cell(source[0])
+            inputs = cell.inputs()
+            if len(inputs) != 1 or cell.function.get(source[1]) != inputs[0]:
+                break
+            behind = base.instance(source[0]).pins.get(inputs[0])
+            if behind is None:
+                break
+            net = behind
+        return net
+
+    def _deeper(self, instance, pin, base_net, fixed_net, depth):
+        """(base instance, pin, fixed net) moves that give base_net the value
+        of fixed_net, as deep in the cone as the two netlists agree."""
+        itself = [(instance, pin, fixed_net)]
+        base, fixed = self.base, self.fixed
+        if depth >= DESCENT_LIMIT or len(base.loads.get(base_net, [])) != 1:
+            return itself
+        base_net = self._behind_buffers(base_net)
+        base_source = base.driver.get(base_net)
+        fixed_source = fixed.driver.get(fixed_net)
+        if not base_source or not fixed_source or "<port>" in (base_source[0], fixed_source[0]):
+            return itself
+        base_gate, fixed_gate = base_source[0], fixed_source[0]
+        if base.kind.get(base_gate) != "logic" or fixed.kind.get(fixed_gate) != "logic":
+            return itself
+        if len(base.loads.get(base_net, [])) != 1 or base_source[1] != fixed_source[1]:
+            return itself
+        if not self._same_gate(base_gate, fixed_gate):
+            return itself
+        moves = []
+        base_pins = base.instance(base_gate).pins
+        fixed_pins = fixed.instance(fixed_gate).pins
+        for input_pin in base.cell(base_gate).inputs():
+            base_input = base_pins.get(input_pin)
+            fixed_input = fixed_pins.get(input_pin)
+            if base_input is None or fixed_input is None:
+                return itself
+            if np.array_equal(self.base_sim.of(base_input), self.fixed_sim.of(fixed_input)):
+                continue
+            moves += self._deeper(base_gate, input_pin, base_input, fixed_input, depth + 1)
+        return moves or itself
 
     def _walk(self):
         fixed = self.fixed
@@ -1260,6 +1328,7 @@ def form_text(form, names):
 class Layout:
     def __init__(self, def_path, lef_paths):
         self.sizes = {}
+        self.blocks = set()
         for path in lef_paths:
             self._read_lef(path)
         self.units = None
@@ -1277,6 +1346,8 @@ class Layout:
                     continue
                 if words[0] == "MACRO":
                     macro = words[1]
+                elif words[0] == "CLASS" and macro is not None and words[1] == "BLOCK":
+                    self.blocks.add(macro)
                 elif words[0] == "SIZE" and macro is not None:
                     self.sizes[macro] = (float(words[1]), float(words[3]))
                 elif words[0] == "END" and len(words) > 1 and words[1] == macro:
@@ -1364,6 +1435,10 @@ SPARE_FUNCTION = [
 ]
 
 
+SPARE_REACH = 30.0
+PHYSICAL_CELL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+
+
 def spare_function(master):
     for function, pattern in SPARE_FUNCTION:
         if re.match(pattern, master):
@@ -1404,22 +1479,71 @@ class SparePool:
             self.free[function].append(name)
         if not self.free:
             raise EcoError("the base has no free spare cells")
+        self._coverage()
+
+    # A group that a fix takes a spare from no longer counts as complete, so
+    # spares are taken from groups already in use or whose cells all stay
+    # within reach of another complete group before the others. This keeps
+    # the reach of the spare rule after a fix where the spares allow.
+    def _coverage(self):
+        """Cells within reach of each complete group, and their counts."""
+        layout = self.layout
+        points = np.array([layout.center(name) for name, entry in sorted(layout.components.items())
+                           if entry[1] not in layout.blocks and not PHYSICAL_CELL.match(entry[1])
+                           and not self.rule.is_spare(name)])
+        if not len(points):
+            raise EcoError("the base DEF holds no standard cell")
+        cell_u = points[:, 0] + points[:, 1]
+        cell_v = points[:, 0] - points[:, 1]
+        free = {name for names in self.free.values() for name in names}
+        self.covers = {}
+        for group, members in self.groups.items():
+            complete = len(members) == len(self.rule.kinds) and all(
+                name in free or spare_function(self.base.instance(name).master) in ("tielo", "tiehi")
+                for name in members.values())
+            if not complete:
+                continue
+            places = [self.place[name] for name in members.values()]
+            group_u = [x + y for x, y in places]
+            group_v = [x - y for x, y in places]
+            reach = np.maximum(np.maximum(cell_u - min(group_u), max(group_u) - cell_u),
+                               np.maximum(cell_v - min(group_v), max(group_v) - cell_v))
+            self.covers[group] = np.nonzero(reach <= SPARE_REACH)[0]
+        self.count = np.zeros(len(points), dtype=int)
+        for cells in self.covers.values():
+            self.count[cells] += 1
+        self.needed_cache = {}
+
+    def _needed(self, taken):
+        """Groups not yet in use that some cell needs for its reach."""
+        used = {self.group_of(name) for name in taken if self.rule.member(name)}
+        key = frozenset(used)
+        if key not in self.needed_cache:
+            count = self.count.copy()
+            for group in used:
+                if group in self.covers:
+                    count[self.covers[group]] -= 1
+            self.needed_cache[key] = {group for group, cells in self.covers.items()
+                                      if group not in used and (count[cells] < 2).any()}
+        return self.needed_cache[key]
 
     def nearest(self, function, point, taken):
+        needed = self._needed(taken)
         best = None
         for name in self.free.get(function, []):
             if name in taken:
                 continue
-            gap = distance(self.place[name], point)
-            if best is None or gap < best[0]:
-                best = (gap, name)
+            key = (self.group_of(name) in needed, distance(self.place[name], point))
+            if best is None or key < best[0]:
+                best = (key, name)
         if best is None:
             raise EcoError(f"no free spare {function} is left")
         return best[1]
 
     def around(self, function, point, taken, count):
+        needed = self._needed(taken)
         names = [name for name in self.free.get(function, []) if name not in taken]
-        names.sort(key=lambda name: (distance(self.place[name], point), name))
+        names.sort(key=lambda name: (self.group_of(name) in needed, distance(self.place[name], point), name))
         return names[:count]
 
     def group_of(self, name):
@@ -2130,6 +2254,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=1800, help="seconds for the equivalence proof")
+    parser.add_argument("--title", default="metal-only fix of the drill base", help="banner line of the patch")
     parser.add_argument("--plant", action="store_true",
                         help="leave the first spare gate's input on its tie, to see the proof fail")
     args = parser.parse_args()
@@ -2194,7 +2319,7 @@ def main():
 
     banner = [
         "# " + "=" * 78,
-        f"# {os.path.basename(args.out)} : metal-only fix of the drill base",
+        f"# {os.path.basename(args.out)} : {args.title}",
         "# " + "=" * 78,
         "# Generated by scripts/eco_patch.py (make eco-patch), not to be edited. Inputs:",
         f"#   base netlist   {args.base_netlist} (sha256 {sha(args.base_netlist)})",
