@@ -14,6 +14,11 @@ of a complete group, measured Manhattan from the cell's centre to the centre
 of the group's farthest member, and the spares must take 1% to 2% of the
 standard-cell area.
 
+With --patch, the spares that a metal-only patch takes into use (its cell
+lines, and the spare flops that it renames) are in use by design. Their
+groups count as incomplete for the reach, and every other spare must still
+be free.
+
 Exit 0 when every check passes, 1 on a miss, 2 when an input can't be read
 or holds no spare.
 """
@@ -147,7 +152,32 @@ def spare_state(name, member, component, rule, pins, net_of, nets, ties):
             [f"{' '.join(found)} {reason}" for reason, found in miswired.items()])
 
 
-def examine(rule, masters, pins, layout):
+def read_patch(path, rule):
+    """Spares that a metal-only patch takes into use, and those it renames."""
+    taken, renamed = set(), {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise InputError(f"patch: {error}")
+    for number, line in enumerate(lines, 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#") or fields[0] == "net":
+            continue
+        if fields[0] == "cell" and len(fields) >= 3:
+            if rule.is_spare(fields[1]):
+                taken.add(fields[1])
+        elif fields[0] == "rename" and len(fields) == 3:
+            if not rule.is_spare(fields[1]):
+                raise InputError(f"patch line {number} renames {fields[1]}, which is no spare")
+            renamed[fields[1]] = fields[2]
+        else:
+            raise InputError(f"patch line {number} not understood: {line}")
+    if not taken and not renamed:
+        raise InputError(f"patch {path} takes no spare into use")
+    return taken, renamed
+
+
+def examine(rule, masters, pins, layout, taken=frozenset(), renamed=None):
     components = layout["components"]
     nets = layout["nets"]
     net_of = {}
@@ -176,15 +206,40 @@ def examine(rule, masters, pins, layout):
         if miswired:
             result["miswired"][name] = miswired
 
+    # Spares of the patch: in use, or renamed away, by design
+    renamed = renamed or {}
+    result["patched"] = {}
+    result["patch_unused"] = []
+    for name in sorted(taken):
+        if name not in components:
+            raise InputError(f"the patch takes {name}, which the DEF does not hold")
+        if result["used"].pop(name, None) is None:
+            result["patch_unused"].append(name)
+        result["patched"][name] = "in use"
+    for old, new in sorted(renamed.items()):
+        if old in components:
+            raise InputError(f"the patch renames {old} to {new}, but the DEF still holds {old}")
+        if new not in components:
+            raise InputError(f"the patch renames {old} to {new}, which the DEF does not hold")
+        result["patched"][old] = f"renamed {new}"
+    patched_kinds = defaultdict(set)
+    for name in result["patched"]:
+        member = rule.member(name)
+        if member is not None:
+            patched_kinds[member.group].add(member.kind)
+
     bad = set(result["used"]) | set(result["miswired"]) | set(result["wrong"]) | set(result["unnamed"])
-    result["free"] = [name for name in spare_names if name not in bad]
+    result["free"] = [name for name in spare_names if name not in bad and name not in taken]
     result["complete"] = {}
     result["incomplete"] = {}
+    result["taken_groups"] = set()
     for group, members in sorted(result["groups"].items()):
-        lacking = [kind for kind in rule.kinds if kind not in members]
+        lacking = [kind for kind in rule.kinds if kind not in members and kind not in patched_kinds[group]]
         unfit = [kind for kind, name in members.items() if name in bad]
         if lacking or unfit:
             result["incomplete"][group] = (lacking, unfit)
+        elif patched_kinds[group]:
+            result["taken_groups"].add(group)
         else:
             result["complete"][group] = [centre(components[name], masters) for name in members.values()]
 
@@ -257,11 +312,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True, help="finished layout")
     parser.add_argument("--settings", required=True, help="flow settings (Tcl)")
+    parser.add_argument("--patch", help="metal-only patch applied to the layout")
     args = parser.parse_args()
 
     try:
         rule, masters, pins, layout = read_layout(args.def_file, args.settings)
-        result = examine(rule, masters, pins, layout)
+        taken, renamed = read_patch(args.patch, rule) if args.patch else (set(), {})
+        result = examine(rule, masters, pins, layout, taken, renamed)
         complete = result["complete"]
         if complete:
             (worst, cell, group), beyond = reach(result["cells"], complete)
@@ -278,6 +335,9 @@ def main():
     print(f"  {'groups':22s} {len(groups):9d}  ({len(complete)} complete)")
     print(f"  {'spares':22s} {spare_count:9d}  ({free} free, {len(result['used'])} in use,"
           f" {len(result['miswired'])} miswired)")
+    if args.patch:
+        print(f"  {'taken by the patch':22s} {len(result['patched']):9d}  (in {len(result['taken_groups'])}"
+              f" groups, left out of the reach)")
     print(f"  {'spare area':22s} {result['spare_area']:9.1f}  um2")
     print(f"  {'standard-cell area':22s} {result['cell_area']:9.1f}  um2")
     print(f"  {'spare share':22s} {share:9.2%}")
@@ -299,6 +359,9 @@ def main():
         findings.check(False, f"{name} is in use: {', '.join(reasons)}")
     for name, reasons in sorted(result["miswired"].items())[:LISTED]:
         findings.check(False, f"{name} is miswired: {', '.join(reasons)}")
+    if args.patch:
+        findings.check(not result["patch_unused"], "every spare that the patch takes is in use"
+                       + (f" ({listed(result['patch_unused'])} still free)" if result["patch_unused"] else ""))
     unfree = len(set(result["used"]) | set(result["miswired"]))
     findings.check(unfree == 0, f"every spare is free, inputs on its group's tie-low net and outputs open"
                    f" ({unfree} not)")
