@@ -21,6 +21,14 @@ endif
 export OUTLINE_SETTINGS
 
 BUILD_DIR ?= $(OUTLINE_DIR)/flow
+
+# The derivative's layout is release 1.5's, mended in metal with the
+# register-port repair: its base is laid out from the RTL without the
+# repair, and a committed patch puts the repair onto spare cells.
+ifeq ($(OUTLINE),ldpc_dec_compact)
+LAYOUT_ECO := register_port
+endif
+
 RTL_DIR   ?= rtl
 STAMP_DIR := $(BUILD_DIR)/stamps
 SYNTH_DIR := $(BUILD_DIR)/synth
@@ -250,8 +258,12 @@ floorplan-final-bad: $(BUILD_DIR)/final/ldpc_dec.def | $(BUILD_DIR)/reports
 	@cat $(BUILD_DIR)/reports/turned_fault.txt
 	grep '^FAIL' $(BUILD_DIR)/reports/turned.txt
 
+# A layout mended in metal names its patch, whose spares are in use.
+SPARE_PATCH ?=
+SPARE_ARGS  := --settings $(OUTLINE_SETTINGS) $(if $(SPARE_PATCH),--patch $(SPARE_PATCH))
+
 spare-check: $(BUILD_DIR)/final/ldpc_dec.def
-	$(PYTHON) scripts/spare_check.py --def $< --settings $(OUTLINE_SETTINGS)
+	$(PYTHON) scripts/spare_check.py --def $< $(SPARE_ARGS)
 
 # The spare group that alone reaches the most cells deleted, and one spare
 # input moved from its tie onto a logic net
@@ -259,14 +271,14 @@ SPARE_BAD := $(BUILD_DIR)/reports/spare_
 
 spare-check-bad: $(BUILD_DIR)/final/ldpc_dec.def | $(BUILD_DIR)/reports
 	$(PYTHON) scripts/spare_faults.py drop-group $< $(SPARE_BAD)dropped.def --settings $(OUTLINE_SETTINGS)
-	! $(PYTHON) scripts/spare_check.py --def $(SPARE_BAD)dropped.def --settings $(OUTLINE_SETTINGS) \
+	! $(PYTHON) scripts/spare_check.py --def $(SPARE_BAD)dropped.def $(SPARE_ARGS) \
 		> $(SPARE_BAD)dropped.txt
 	grep '^FAIL' $(SPARE_BAD)dropped.txt
 	grep -q '^FAIL  every standard cell within 30 um of a complete group' $(SPARE_BAD)dropped.txt
 	$(PYTHON) scripts/spare_faults.py untie-input $< $(SPARE_BAD)untied.def --settings $(OUTLINE_SETTINGS) \
 		> $(SPARE_BAD)untied_fault.txt
 	@cat $(SPARE_BAD)untied_fault.txt
-	! $(PYTHON) scripts/spare_check.py --def $(SPARE_BAD)untied.def --settings $(OUTLINE_SETTINGS) \
+	! $(PYTHON) scripts/spare_check.py --def $(SPARE_BAD)untied.def $(SPARE_ARGS) \
 		> $(SPARE_BAD)untied.txt
 	grep '^FAIL' $(SPARE_BAD)untied.txt
 	@reason=$$(sed -n 's/^spare_faults: input \([^ ]*\) of \([^ ]*\) moved from [^ ]* to net \([^ ,]*\),.*/\2 is in use: \1 on net \3/p' \
@@ -358,7 +370,7 @@ spend-bad-origin: spend
         signoff
 
 SIGNOFF_CONFIG := signoff/$(OUTLINE).toml
-SIGNOFF_ARGS   := -D flow=$(BUILD_DIR)
+SIGNOFF_ARGS    = -D flow=$(LAYOUT_DIR)
 CI_DIR         := $(OUTLINE_DIR)/ci
 FUNCTION_CORES := 6
 CI_JOBS        := 4
@@ -385,9 +397,10 @@ function:
 # The routed layout is held to the checks that CI owes it: constraints that
 # match, no unconstrained endpoint, legal macros, connected supplies, routed
 # nets, no router violation and no negative slack beyond signoff/pending.
-layout-checks: finish
-	$(MAKE) check-floorplan floorplan-final floorplan-final-bad
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --early $(BUILD_DIR)/3_place.def
+layout-checks: layout
+	$(MAKE) $(PLACED_ARGS) check-floorplan
+	$(MAKE) $(LAYOUT_ARGS) floorplan-final floorplan-final-bad
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --early $(PLACED_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j 4 \
 		--only placement,macros,grid,routing,parasitics,sdc,constrained,exceptions,slack \
 		--out $(CI_DIR)/layout
@@ -411,12 +424,13 @@ ci:
 # and the target fails if either did. RECORD=--record renews runs/signoff.csv.
 RECORD ?=
 
-signoff: all | $(BUILD_DIR)/reports
-	$(MAKE) views
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j 4 $(RECORD); echo $$? > $(BUILD_DIR)/reports/signoff.status
-	$(MAKE) own-checks own-checks-bad; echo $$? > $(BUILD_DIR)/reports/own_checks.status
-	test "$$(cat $(BUILD_DIR)/reports/signoff.status)" = 0
-	test "$$(cat $(BUILD_DIR)/reports/own_checks.status)" = 0
+signoff: layout
+	mkdir -p $(LAYOUT_DIR)/reports
+	$(MAKE) $(LAYOUT_ARGS) views
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j 4 $(RECORD); echo $$? > $(LAYOUT_DIR)/reports/signoff.status
+	$(MAKE) $(LAYOUT_ARGS) own-checks own-checks-bad; echo $$? > $(LAYOUT_DIR)/reports/own_checks.status
+	test "$$(cat $(LAYOUT_DIR)/reports/signoff.status)" = 0
+	test "$$(cat $(LAYOUT_DIR)/reports/own_checks.status)" = 0
 
 # ------------------------------------------------------------------------------
 # ECO drill
@@ -504,8 +518,10 @@ drill-bench-fails: drill-rtl
 
 # Metal-only patch
 
-ECO_PATCH_ARGS = --base-netlist $(DRILL_BASE)/final/ldpc_dec.v --base-def $(DRILL_BASE)/final/ldpc_dec.def \
-                 --fixed $(DRILL_FIXED)/ldpc_dec.v --stages $(DRILL_FIXED)/stages --settings $(OUTLINE_SETTINGS)
+ECO_TITLE      ?= metal-only fix of the drill base
+ECO_PATCH_ARGS  = --base-netlist $(DRILL_BASE)/final/ldpc_dec.v --base-def $(DRILL_BASE)/final/ldpc_dec.def \
+                  --fixed $(DRILL_FIXED)/ldpc_dec.v --stages $(DRILL_FIXED)/stages --settings $(OUTLINE_SETTINGS) \
+                  --title "$(ECO_TITLE)"
 
 eco-patch: drill-base drill-fixed
 	$(PYTHON) scripts/eco_patch.py $(ECO_PATCH_ARGS) --work $(DRILL_DIR)/eco_patch \
@@ -644,3 +660,39 @@ eco-drill:
 	$(MAKE) eco-patch-check eco-patch-bad
 	$(MAKE) eco-metal eco-metal-bad
 	$(MAKE) drill-signoff
+
+# ------------------------------------------------------------------------------
+# Layout of the outline
+# ------------------------------------------------------------------------------
+
+# Without LAYOUT_ECO the outline's layout is the flow's own. With it, the
+# drill's rules lay out the base from the RTL with the ECO's change taken
+# out (tests/cases/eco_NAME/rtl_bug.patch), derive the patch again, which
+# must equal the committed one, and apply it. The finished layout is then
+# taken as it stands, so that no stage rule of the flow runs in its folder.
+ifdef LAYOUT_ECO
+LAYOUT_ECO_DIR  := $(OUTLINE_DIR)/eco_$(LAYOUT_ECO)
+LAYOUT_ECO_ARGS := DRILL_CASES=tests/cases/eco_$(LAYOUT_ECO) DRILL_DIR=$(LAYOUT_ECO_DIR) \
+                   "ECO_TITLE=$(subst _, ,$(LAYOUT_ECO)) repair on the layout of release 1.5"
+LAYOUT_DIR      := $(LAYOUT_ECO_DIR)/eco
+LAYOUT_PATCH    := tests/cases/eco_$(LAYOUT_ECO)/$(patsubst ldpc_dec_%,%,$(OUTLINE))/metal_fix.patch
+LAYOUT_ARGS     := BUILD_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_ECO_DIR)/fixed_synth/ldpc_dec.v \
+                   SPARE_PATCH=$(LAYOUT_PATCH) -o $(LAYOUT_DIR)/final/ldpc_dec.def -o $(LAYOUT_DIR)/6_final.odb
+PLACED_DIR      := $(LAYOUT_ECO_DIR)/flow
+PLACED_ARGS     := BUILD_DIR=$(PLACED_DIR) -o $(PLACED_DIR)/3_place.def
+else
+LAYOUT_DIR      := $(BUILD_DIR)
+LAYOUT_ARGS     :=
+PLACED_DIR      := $(BUILD_DIR)
+PLACED_ARGS     :=
+endif
+
+.PHONY: layout
+
+layout:
+ifdef LAYOUT_ECO
+	$(MAKE) $(LAYOUT_ECO_ARGS) eco-patch-check eco-metal
+	ln -sfn 7_eco_metal.odb $(LAYOUT_DIR)/6_final.odb
+else
+	$(MAKE) all
+endif
