@@ -14,19 +14,18 @@ ldpc_dec integration notes
 
 ``ldpc_dec`` is one flat hard block of 280.80 by 226.80 um, with its core
 2.16 um inside the die on every side. The controller places four
-instances. Each instance draws 144.4 mW at the typical corner on the
-workload test (run 17, estimate, since the SRAM power rests on their
+instances. Each instance draws 143.9 mW at the typical corner on the
+workload test (run 20, estimate, since the SRAM power rests on their
 typical-only views and the figures of the block specification, section
 5.3). The timing, power and clock figures in these notes come from run
-17, release 1.4, whose layout was built from a fresh clone of commit
-75683c5 and taken through the whole sign-off. The clock arrivals, port
+20, release 1.6, whose layout was built from a fresh clone of commit
+e2ab867 and taken through the whole sign-off. The clock arrivals, port
 registers and pin places are those that ``make measure`` wrote in that
-build. The pins are placed after a first placement of the netlist. They
-moved when release 1.3 added the clock gates, and release 1.4 keeps the
-pins of release 1.3. The outline and straps are those of run 13, which
-releases 1.1 to 1.4 keep unchanged, and where a section names run 13 its
-figures still hold. Release 1.5 keeps this layout and adds a derivative
-in a smaller outline, ``ldpc_dec_compact``, described in section 8.
+build. The pins are placed after a first placement of the netlist, so
+they moved when release 1.6 laid the block out afresh. The outline and
+straps are those of run 13, which releases 1.1 to 1.6 keep unchanged.
+Release 1.5 added a derivative in a smaller outline, ``ldpc_dec_compact``,
+described in section 8.
 
 1.2 Orientation
 ---------------
@@ -55,8 +54,8 @@ those layers keep their spacing to the edge. In front of the pin ranges of
 section 2 the top should keep a channel free of cells, so that its router
 can spread the pins out. The block keeps 10.8 um in front of its own SRAM
 pin edges, and the same width is advised in front of the west and east pin
-ranges and along the south edge from 233.1 to 268.0 um, where 88 of its
-115 pins lie (run 17).
+ranges and along the south edge from 212.4 to 223.4 um, where 82 of its
+115 pins lie (run 20).
 
 1.4 Layers above the block
 --------------------------
@@ -68,7 +67,7 @@ pairs (VSS and VDD, each 2 um wide, 1.6 um apart) at a pitch of 10.8 um,
 horizontal on M8 and vertical on M9. The top may route over the block on
 M8 and M9 in the 5.2 um gaps between the pairs, which the abstract leaves
 free. The gaps are listed below in block coordinates, as the final DEF of
-run 13 has them.
+run 20 has them.
 
 =====  ==========  ============================================================
 layer  direction   gaps free for the top
@@ -90,7 +89,7 @@ M9     vertical    x from 12.76 to 17.96 um, repeated every 10.8 um up to the
 The signal pins lie on three edges, each on one layer at the die edge.
 The table below is the pin table of the layout measures report (``make
 measure``), which ``scripts/layout_measures.py`` generates from the final
-DEF of run 17. From and to are the first and last pin centres along the
+DEF of run 20. From and to are the first and last pin centres along the
 edge, x on the south edge and y on the west and east edges, for the block
 placed R0. The ports and their protocols are given in the Kailua-LDPC
 decoder interface specification, section 1.
@@ -98,29 +97,29 @@ decoder interface specification, section 1.
 =====  ==============  =========  ====  =======  =========  =========
 edge   ports           direction  bits  layers   from (um)    to (um)
 =====  ==============  =========  ====  =======  =========  =========
-west   ``llr_data``    input        64  M4, M6      39.084     49.836
-west   ``llr_valid``   input         1  M6          45.200     45.200
-west   ``llr_last``    input         1  M4          45.228     45.228
-west   ``llr_ready``   output        1  M4          46.956     46.956
-south  ``scan_in``     input        17  M5, M7      13.584    269.292
-south  ``scan_out``    output       17  M5, M7      26.316    274.956
-south  ``scan_en``     input         1  M5         165.420    165.420
-south  ``clk_core``    input         1  M5         195.660    195.660
-south  ``cfg_addr``    input         8  M5, M7     233.196    236.268
-south  ``cfg_wdata``   input        32  M5, M7     233.292    248.464
-south  ``cfg_rdata``   output       32  M5, M7     242.028    256.620
-south  ``clk_cfg``     input         1  M7         244.240    244.240
-south  ``cfg_we``      input         1  M5         249.804    249.804
-south  ``cfg_req``     input         1  M5         257.484    257.484
-south  ``cfg_ack``     output        1  M7         261.392    261.392
-south  ``rst_cfg_n``   input         1  M5         262.572    262.572
-south  ``scan_mode``   input         1  M5         264.780    264.780
-south  ``rst_core_n``  input         1  M5         267.948    267.948
-east   ``dec_status``  output        8  M4, M6      68.076     80.076
-east   ``dec_valid``   output        1  M4          68.556     68.556
-east   ``dec_last``    output        1  M4          95.340     95.340
-east   ``dec_data``    output       64  M4, M6     101.648    112.236
-east   ``dec_ready``   input         1  M4         101.868    101.868
+west   ``llr_data``    input        64  M4, M6      45.996     49.836
+west   ``llr_valid``   input         1  M4          46.092     46.092
+west   ``llr_ready``   output        1  M4          46.284     46.284
+west   ``llr_last``    input         1  M4          46.380     46.380
+south  ``scan_in``     input        17  M5, M7      21.264    269.968
+south  ``scan_out``    output       17  M5, M7      35.820    271.404
+south  ``scan_en``     input         1  M5         171.372    171.372
+south  ``clk_core``    input         1  M7         176.144    176.144
+south  ``cfg_wdata``   input        32  M5, M7     212.496    217.872
+south  ``cfg_we``      input         1  M5         215.148    215.148
+south  ``clk_cfg``     input         1  M7         216.080    216.080
+south  ``cfg_rdata``   output       32  M5, M7     216.396    219.664
+south  ``cfg_addr``    input         8  M5, M7     216.876    218.256
+south  ``cfg_req``     input         1  M5         217.068    217.068
+south  ``cfg_ack``     output        1  M7         218.640    218.640
+south  ``rst_cfg_n``   input         1  M7         221.584    221.584
+south  ``scan_mode``   input         1  M5         222.924    222.924
+south  ``rst_core_n``  input         1  M7         223.376    223.376
+east   ``dec_data``    output       64  M4, M6     104.336    114.348
+east   ``dec_valid``   output        1  M6         130.064    130.064
+east   ``dec_last``    output        1  M6         130.448    130.448
+east   ``dec_ready``   input         1  M4         130.668    130.668
+east   ``dec_status``  output        8  M4, M6     144.272    146.704
 =====  ==============  =========  ====  =======  =========  =========
 
 The supply pins are the M9 straps of section 1.4, which run the full
@@ -129,7 +128,7 @@ height of the block.
 2.2 Placement grid
 ------------------
 
-Every pin of run 17 lies on a routing track of the block, and the tracks
+Every pin of run 20 lies on a routing track of the block, and the tracks
 start from the block's origin with the offsets below. An instance whose
 origin lies on a 0.96 um grid in x and y, the least common multiple of the
 pitches, puts every pin on the top's tracks when the top uses the same
@@ -167,7 +166,7 @@ output has settled. The minimum delay of every budget is 0, so the top
 must hold an input until the reference arrival and may see an output move
 right after it. The budgets hold at the slow corner (SS, 0.63 V, 100 C)
 for setup and at the fast corner (FF, 0.77 V, 0 C) for hold. Sign-off of
-run 17 timed the block with the budgets listed below.
+run 20 timed the block with the budgets listed below.
 
 ==================  ======================================  =============  ==============
 interface           ports                                   clock          budget
@@ -203,26 +202,27 @@ from the port as a function of the clock slew there. The register and
 SRAM columns give the earliest early and the latest late arrival. The SRAM
 clock pins, and the late end of the models, rest on the typical-only SRAM
 views and are estimates. The figures come from ``make measure`` on the
-layout of run 17, and the model columns from the timing models of run 17
-at a clock slew of 20 ps. The spare groups of release 1.4 moved the
-placement and with it the clock tree, and the ``clk_core`` reference now
-lies 27.7 ps later at SS than in run 16 (379.6 ps).
+layout of run 20, and the model columns from the timing models of run 20
+at a clock slew of 20 ps. Release 1.6 built the clock tree afresh with
+the layout. At SS the ``clk_core`` reference now lies 25.1 ps earlier
+and the ``clk_cfg`` reference 62.6 ps later than in run 17 (407.3 and
+63.5 ps).
 
 ==========  ======  =========  ===============  ===============  ===============
 clock       corner  reference  registers        SRAMs            model
                     (ps)       (ps)             (ps, estimate)   (ps, estimate)
 ==========  ======  =========  ===============  ===============  ===============
-clk_core    SS      407.3      384.9 to 451.0   440.2 to 493.9   376.1 to 483.9
-clk_core    TT      301.1      284.4 to 336.8   326.4 to 364.9   none written
-clk_core    FF      239.7      226.3 to 271.0   258.9 to 291.5   224.1 to 288.8
-clk_cfg     SS      63.5       61.0 to 65.9     none             60.1 to 63.6
-clk_cfg     TT      47.0       45.2 to 48.6     none             none written
-clk_cfg     FF      37.4       36.1 to 38.8     none             37.4 to 39.5
+clk_core    SS      382.2      362.5 to 405.2   413.4 to 461.9   352.6 to 450.7
+clk_core    TT      282.7      268.5 to 299.9   305.9 to 342.0   none written
+clk_core    FF      225.5      213.0 to 240.8   243.9 to 273.4   210.4 to 270.3
+clk_cfg     SS      126.1      123.5 to 129.0   none             95.7 to 100.2
+clk_cfg     TT      91.5       89.4 to 93.8     none             none written
+clk_cfg     FF      71.3       69.5 to 73.4     none             59.5 to 63.0
 ==========  ======  =========  ===============  ===============  ===============
 
-Sign-off's own extraction put the ``clk_core`` reference at 408.0 ps at
-SS and its worst port register 8.9 ps (SS), 8.8 ps (TT) and 9.6 ps (FF)
-from it in functional mode, against a limit of 41.7 ps (run 17).
+Sign-off's own extraction put the ``clk_core`` reference at 381.3 ps at
+SS and its worst port register 8.9 ps (SS), 6.9 ps (TT) and 6.0 ps (FF)
+from it in functional mode, against a limit of 41.7 ps (run 20).
 
 3.3 Port registers
 ------------------
@@ -233,31 +233,31 @@ functional mode times. An output gated by a reset also counts the last
 stage of each reset synchronizer that gates it. The arrivals at these registers are
 listed below, as the mean with the earliest early and the latest late
 arrival in parentheses, all in ps. They come from ``make measure`` on the
-layout of run 17 (``build/flow/reports/layout_measures.txt``).
+layout of run 20 (``build/flow/reports/layout_measures.txt``).
 
 ===============  =====  ==========  =========  ======================  ======================  ======================
 interface        ports  clock       registers  SS                      TT                      FF
 ===============  =====  ==========  =========  ======================  ======================  ======================
-soft input       in     clk_core    66         411.0 (399.9 to 419.3)  305.1 (297.0 to 311.0)  243.1 (236.6 to 247.7)
-soft input       out    clk_core    2          399.8 (394.2 to 404.8)  292.8 (289.1 to 296.2)  230.6 (227.9 to 233.0)
-decoded output   in     clk_core    134        400.0 (392.7 to 407.4)  297.8 (292.5 to 303.3)  238.5 (234.3 to 242.9)
-decoded output   out    clk_core    75         400.3 (393.2 to 407.3)  298.0 (289.1 to 303.2)  238.6 (227.9 to 242.8)
-register port    in     clk_cfg     42         63.5 (61.2 to 65.9)     47.0 (45.4 to 48.6)     37.5 (36.3 to 38.8)
-register port    out    clk_cfg     35         63.5 (61.0 to 65.9)     46.9 (45.2 to 48.6)     37.4 (36.1 to 38.6)
-scan chains      in     clk_core    16         409.6 (387.9 to 441.6)  302.5 (288.8 to 328.0)  240.4 (230.0 to 262.8)
-scan chains      out    clk_core    16         409.4 (387.3 to 441.5)  302.5 (288.1 to 328.0)  240.6 (230.0 to 262.8)
-scan chains      in     clk_cfg     1          63.8 (61.8 to 65.8)     47.3 (45.9 to 48.6)     37.8 (36.9 to 38.8)
-scan chains      out    clk_cfg     1          63.2 (61.4 to 65.0)     46.8 (45.6 to 48.1)     37.4 (36.5 to 38.3)
-resets           in     clk_core    1          401.4 (395.9 to 406.8)  299.3 (295.5 to 303.2)  239.9 (237.0 to 242.8)
-resets           in     clk_cfg     1          63.4 (61.5 to 65.4)     46.9 (45.6 to 48.2)     37.5 (36.5 to 38.4)
+soft input       in     clk_core    66         386.0 (379.9 to 392.0)  287.6 (283.2 to 291.9)  230.0 (226.7 to 233.1)
+soft input       out    clk_core    2          383.6 (378.5 to 388.7)  285.8 (282.3 to 289.2)  229.2 (226.3 to 232.1)
+decoded output   in     clk_core    134        374.1 (365.3 to 381.9)  278.0 (271.4 to 283.7)  222.7 (217.5 to 227.0)
+decoded output   out    clk_core    75         374.3 (365.3 to 388.7)  278.2 (271.5 to 289.2)  222.8 (217.6 to 231.5)
+register port    in     clk_cfg     42         126.2 (123.5 to 129.0)  91.6 (89.4 to 93.8)     71.5 (69.5 to 73.4)
+register port    out    clk_cfg     35         126.1 (123.5 to 128.8)  91.4 (89.5 to 93.4)     71.3 (69.7 to 73.0)
+scan chains      in     clk_core    16         382.0 (365.7 to 397.3)  282.9 (271.2 to 295.4)  225.7 (217.1 to 236.4)
+scan chains      out    clk_core    16         381.4 (365.6 to 397.2)  282.5 (271.1 to 295.3)  225.5 (217.0 to 236.3)
+scan chains      in     clk_cfg     1          125.2 (123.5 to 126.9)  90.6 (89.4 to 91.8)     70.4 (69.6 to 71.3)
+scan chains      out    clk_cfg     1          127.0 (125.1 to 128.9)  92.3 (91.0 to 93.7)     72.3 (71.3 to 73.3)
+resets           in     clk_core    1          383.9 (379.0 to 388.7)  285.8 (282.3 to 289.3)  228.9 (226.3 to 231.6)
+resets           in     clk_cfg     1          125.4 (123.7 to 127.2)  90.8 (89.6 to 92.0)     70.7 (69.8 to 71.5)
 ===============  =====  ==========  =========  ======================  ======================  ======================
 
-Every mean lies within 9.1 ps of its clock's reference. On ``clk_core``
-the input stream registers arrive late by 3.5 to 4.0 ps, the registers of
-``llr_ready`` and of the decoded output early by 1.1 to 9.1 ps, the reset
-synchronizer between 5.9 ps early and 0.2 ps late, and the scan chain
-ends late by 0.8 to 2.3 ps. On ``clk_cfg`` every mean lies within 0.4 ps
-of the reference.
+Every mean lies within 8.1 ps of its clock's reference. On ``clk_core``
+the input stream registers arrive late by 3.8 to 4.9 ps, the registers of
+``llr_ready`` late by 1.4 to 3.7 ps, those of the decoded output early by
+2.7 to 8.1 ps, the reset synchronizer late by 1.7 to 3.5 ps, and the scan
+chain ends between 0.8 ps early and 0.2 ps late. On ``clk_cfg`` every
+mean lies within 0.9 ps of the reference.
 ``dec_ready`` has no register of its own and reaches 134 registers of the
 output queue (block specification, section 6). ``scan_en`` and
 ``scan_mode`` reach no register in functional mode, where they are held
@@ -286,20 +286,20 @@ VSS     M9     29.76, 72.96, 116.16, 159.36, 202.56, 245.76          28.35, 85.0
 
 The static drop is held to 3% per rail at the typical corner (0.70 V),
 counted from the feed points. The block's share of it, from sign-off's
-drop check of run 17 on the workload's power, is given below. Both
+drop check of run 20 on the workload's power, is given below. Both
 figures are estimates, since the SRAM power rests on their typical-only
 views.
 
 ======  ===========  ===============  ====================  ====================
 rail    block drop   worst cell at    left to the top       source
 ======  ===========  ===============  ====================  ====================
-VDD     2.08%,       (58.5, 220.6)    0.92%, 6.4 mV         run 17, estimate
-        14.6 mV
-VSS     2.17%,       (58.4, 112.3)    0.83%, 5.8 mV         run 17, estimate
+VDD     2.17%,       (111.7, 221.7)   0.83%, 5.8 mV         run 20, estimate
         15.2 mV
+VSS     2.08%,       (10.5, 114.6)    0.92%, 6.4 mV         run 20, estimate
+        14.6 mV
 ======  ===========  ===============  ====================  ====================
 
-The controller's grid may therefore add at most 0.92% on VDD and 0.83% on
+The controller's grid may therefore add at most 0.83% on VDD and 0.92% on
 VSS between its bumps and the feed points of each instance, if the cells
 are to stay within 3% in all.
 
@@ -334,11 +334,11 @@ load, message, update, group, out   slot cycles 36, 39 to 46, 40 to 50, 47 to 50
 
 While no frame is in the block, only the 640 registers of the schedule,
 register file, input port, syndrome unit and reset logic on ``clk_core``
-and the 82 registers of ``clk_cfg`` take clock edges: 722 of 25,340 (2.85%) of the
-registers of the routed netlist (``make idle-clock``, run 17). The 274
+and the 83 registers of ``clk_cfg`` take clock edges: 723 of 25,341 (2.85%) of the
+registers of the routed netlist (``make idle-clock``, run 20). The 274
 free spare flops (section 7.1) have tied clock pins and are not counted.
-On the workload the cells draw 35.63 mW of the block's 144.37 mW at the
-typical corner (run 17, estimate).
+On the workload the cells draw 35.19 mW of the block's 143.90 mW at the
+typical corner (run 20, estimate).
 
 
 5. Test and reset
@@ -348,7 +348,7 @@ typical corner (run 17, estimate).
 --------
 
 The block has 17 scan chains. Chains 0 to 15 hold the ``clk_core`` flops,
-1578 or 1579 each, and chain 16 holds the 82 ``clk_cfg`` flops (run 17).
+1578 or 1579 each, and chain 16 holds the 83 ``clk_cfg`` flops (run 20).
 The 274 free spare flops (section 7.1) are on no chain.
 The chains are stitched leaf by leaf of the clock tree, so their order
 follows the tree, not the placement, and it changes with every layout.
@@ -356,10 +356,10 @@ follows the tree, not the placement, and it changes with every layout.
 ``scan_en`` and ``scan_mode`` are 1, both clocks run at 10 ns and both
 resets are held at 1, since scan mode would otherwise hand them straight
 to every register. ``scan_en`` also holds every clock gate open. Shift
-mode met setup by 171.5 ps at SS and hold by 8.2 ps at FF (run 17). The
+mode met setup by 108.1 ps at SS and hold by 8.0 ps at FF (run 20). The
 hold figure equals the functional one. Its worst path is not a port path
-but a scan link in posterior lane 1 of the check-node unit, from
-``merge_keys[31]`` straight to the scan input of ``merge_keys[17]``, and
+but a scan link in engine 3 of the intrinsic generator, from
+``pointer[6]`` straight to the scan input of ``column_metric[10]``, and
 touches no SRAM, so the figure is not an estimate. The hold margins of
 the paths into the SRAMs are at least as large but rest on their
 typical-only views, and are estimates.
@@ -367,7 +367,7 @@ typical-only views, and are estimates.
 In functional use ``scan_en``, ``scan_mode`` and every ``scan_in`` must be
 held at 0, as the functional constraints assume, and ``scan_out`` may be
 left open. Capture mode was not simulated on the netlist (runs 13 to
-17). The scan-mode reset bypass was run on the routed netlist only by
+20). The scan-mode reset bypass was run on the routed netlist only by
 sign-off's gate-level runs of the scan_reset case, which have no cell
 delays. The top's test patterns are therefore the first to exercise
 capture mode and the first to run the bypass with delays.
@@ -411,7 +411,7 @@ top tells the four instances apart by their ports.
 The views describe the block as routed and are written from the finished
 layout by ``make views``, into the ``views`` folder of the build. They must
 be written again after every layout run. ``make views-check`` holds them to
-the layout (section 6.4). The views of run 17 were written from its
+the layout (section 6.4). The views of run 20 were written from its
 final layout and passed the check, and the bad-input twin failed on both
 of its inputs.
 
@@ -502,7 +502,7 @@ The models leave out the following, which the top must cover itself:
 * drivers of the input ports,
 * on-chip variation derates, the SRAMs' 10% among them, since the arcs of
   the run 10 models came out the same with and without the block's
-  derates (not repeated on the models of runs 13 to 17),
+  derates (not repeated on the models of runs 13 to 20),
 * path exceptions given with ``-through`` or ``-to``, which the model
   writer does not carry over, so that such paths are held to the ordinary
   clock relation (the loose bound on the scan chain outputs among them),
@@ -572,7 +572,7 @@ NumPy.
 ----------------
 
 The block carries 137 groups of spare cells for a fix in metal alone
-(run 17). Each group holds the 19 cells below, in three rows of 3.24 um.
+(run 20). Each group holds the 19 cells below, in three rows of 3.24 um.
 The logic spares are LVT, which keeps the SLVT share down, and their x1
 and x2 drives serve the short wires of a local fix at SS.
 
@@ -602,8 +602,8 @@ tiehi     TIEHIx1_ASAP7_75t_L     a constant one for an input that a fix release
 The kit's scan flops have no reset, so a register that needs one takes it
 from spare gates. The groups stand on a lattice of 21.6 um, moved into
 the channels beside the SRAM columns where a point falls on a macro, and
-are added until every cell is within reach. In run 17 every standard cell
-lies within 26.24 um (Manhattan, centre to centre) of each member of some
+are added until every cell is within reach. In run 20 every standard cell
+lies within 26.51 um (Manhattan, centre to centre) of each member of some
 group, against a bar of 30 um, and the 2,603 spares take 331.6 um2, 1.62%
 of the standard-cell area. The groups are the dark boxes of the README's
 picture.
