@@ -403,11 +403,10 @@ module cfg_tb;
   // Four-phase access as the interface describes it. The fields are
   // scrambled once cfg_req is low, so a late capture shows up. Straight
   // after an access the next one may start as soon as cfg_ack is seen low.
-  task automatic access(input logic we, input logic [7:0] address, input logic [31:0] data, output logic [31:0] rdata);
-    int waited;
-    if (($realtime != user_done_time) | ($urandom_range(0, 1) == 1)) begin
-      @(negedge clk_cfg);
-    end
+  // Raises cfg_req with the fields and returns at the drive point where
+  // cfg_ack is first seen at 1
+  task automatic request_until_ack(input logic we, input logic [7:0] address, input logic [31:0] data,
+                                   input string what, output int waited);
     cfg_req   = 1'b1;
     cfg_we    = we;
     cfg_addr  = address;
@@ -417,10 +416,18 @@ module cfg_tb;
       @(negedge clk_cfg);
       waited++;
       if (waited > ACCESS_LIMIT) begin
-        fail($sformatf("no cfg_ack for address 0x%02h", address));
+        fail($sformatf("no cfg_ack for %s", what));
         break;
       end
     end while (~cfg_ack);
+  endtask
+
+  task automatic access(input logic we, input logic [7:0] address, input logic [31:0] data, output logic [31:0] rdata);
+    int waited;
+    if (($realtime != user_done_time) | ($urandom_range(0, 1) == 1)) begin
+      @(negedge clk_cfg);
+    end
+    request_until_ack(we, address, data, $sformatf("address 0x%02h", address), waited);
     last_ack_time = $realtime;
     last_latency  = waited;
     rdata         = cfg_rdata;
@@ -825,19 +832,7 @@ module cfg_tb;
     first_data = $urandom;
     rises      = ack_rises;
     @(negedge clk_cfg);
-    cfg_req   = 1'b1;
-    cfg_we    = first_we;
-    cfg_addr  = first_addr;
-    cfg_wdata = first_data;
-    waited    = 0;
-    do begin
-      @(negedge clk_cfg);
-      waited++;
-      if (waited > ACCESS_LIMIT) begin
-        fail($sformatf("%s: no cfg_ack for the first access", name));
-        break;
-      end
-    end while (~cfg_ack);
+    request_until_ack(first_we, first_addr, first_data, $sformatf("%s: the first access", name), waited);
     if (~first_we & (cfg_rdata !== model_read(first_addr))) begin
       fail($sformatf("%s: read 0x%02h gave 0x%08h, expected 0x%08h", name, first_addr, cfg_rdata, model_read(first_addr)));
     end
