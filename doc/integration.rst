@@ -220,6 +220,10 @@ clk_cfg     TT      91.5       89.4 to 93.8     none             none written
 clk_cfg     FF      71.3       69.5 to 73.4     none             59.5 to 63.0
 ==========  ======  =========  ===============  ===============  ===============
 
+The measure drives each clock port by a BUFx2, whose slew on the
+``clk_cfg`` port's load is larger than the models' 20 ps, so the measured
+``clk_cfg`` arrivals lie about 28 ps after the models' at SS.
+
 Sign-off's own extraction put the ``clk_core`` reference at 381.3 ps at
 SS and its worst port register 8.9 ps (SS), 6.9 ps (TT) and 6.0 ps (FF)
 from it in functional mode, against a limit of 41.7 ps (run 20).
@@ -628,8 +632,12 @@ and their vias are made again.
 2. ``scripts/eco_patch.py`` compares the synthesized fix with the base's
    final netlist. Registers are paired by name, and the nets of the
    changed cones by random simulation signatures (or their complements).
-   Only the logic left unpaired is mapped onto the spare kinds and placed
-   on the nearest free spares. A new register takes a spare flop and its
+   Where both netlists drive a changed register's D net with the same
+   gate, only the gate inputs that differ move, so a changed enable
+   shared by a bank of registers costs one new net. Only the logic left
+   unpaired is mapped onto the spare kinds and placed on the nearest free
+   spares, taken first from groups whose cells stay within 30 um of
+   another complete group. A new register takes a spare flop and its
    name, is clocked from the nearest leaf behind the clock gate of the
    registers that it joins, and is stitched into that leaf's scan chain.
    The patched netlist is proved equal to the fixed RTL before the patch
@@ -641,14 +649,17 @@ and their vias are made again.
    as fixed wiring, below M6. It times setup at SS and hold at FF in both
    modes on the extraction, mends hold with spare delay cells, and
    refuses a patch that still misses.
-4. Sign-off judges the result with a second configuration that holds the
-   base layers, the pins, their order, the outline and M6 to V7 against
-   the base (``signoff/ldpc_dec_eco_drill.toml``).
+4. Sign-off judges the result with a configuration that holds the base
+   layers, the pins, their order, the outline and M6 to V7 against the
+   base (``signoff/ldpc_dec_eco_drill.toml`` for the drill,
+   ``signoff/ldpc_dec_compact.toml`` for the derivative). The spare check
+   takes the patch, whose spares are in use by design.
 
 Adding a spare flop to a chain adds one inversion to it, since the scan
 flops have only QN, so the top's test patterns must be written from the
 changed netlist. The drill of run 18 carried the procedure through on a
-copy of the block with a planted bug (section 7.3).
+copy of the block with a planted bug (section 7.3), and release 1.6 on the
+derivative (section 8.5).
 
 7.3 ECO drill
 -------------
@@ -676,8 +687,11 @@ controller that needs the area (block specification, section 5.6). Its
 function, ports, protocols, clocks, modes, constraints, scan chains,
 resets, registers, SRAMs and spare groups are those of ``ldpc_dec``, and
 sections 1 to 7 hold for it except where this section says otherwise. Its
-figures come from run 19, release 1.5, whose layout was built from a
-fresh clone of commit 52a2b56 and taken through the whole sign-off.
+layout is that of release 1.5 (run 19), mended in metal with the
+register-port repair of release 1.6 (section 8.5). Pins, cells and the
+masks of M6 and above are those of release 1.5. Its figures come from
+run 20, whose mended layout was built from a fresh clone and taken
+through the whole sign-off.
 
 The die is 267.84 by 213.84 um (57,275 um2), with the core 2.16 um inside
 it on every side, against 280.80 by 226.80 um (63,685 um2) for
@@ -696,7 +710,8 @@ of the east pin range.
 
 The pins lie on the same edges and layers as in section 2.1, at other
 places along them. The table is the pin table of the layout measures
-report of run 19, for the block placed R0.
+report of run 19, for the block placed R0, and holds for run 20, whose
+pins sign-off found unchanged.
 
 =====  ==============  =========  ====  =======  =========  =========
 edge   ports           direction  bits  layers   from (um)    to (um)
@@ -741,11 +756,11 @@ and the edges from 0 to 7.16 and 261.16 to 267.84 um.
 8.3 Timing and power
 --------------------
 
-The budgets of section 3.1 hold. The clocks arrive earlier than in
-``ldpc_dec``: at SS the mean ``clk_core`` arrival at the registers, from
-which the port budgets count, is 381.6 ps (407.3 ps in run 17), and the
-``clk_cfg`` arrival 72.9 ps (63.5 ps). The port registers sit within the
-offsets below of that reference at SS (run 19, ``make measure``).
+The budgets of section 3.1 hold. At SS the mean ``clk_core`` arrival at
+the registers, from which the port budgets count, is 381.6 ps (382.2 ps
+in ``ldpc_dec``), and the ``clk_cfg`` arrival 73.5 ps (126.1 ps). The
+port registers sit within the offsets below of that reference at SS (run
+20, ``make measure``).
 
 ==============  ==========  =========  ==========
 group           clock       direction  offset (ps)
@@ -756,7 +771,7 @@ register port   clk_cfg     in, out    -0.1, +0.1
 ==============  ==========  =========  ==========
 
 Each instance draws 143.4 mW at the typical corner on the workload test
-(run 19, an estimate on the SRAMs' typical-only views), of which the
+(run 20, an estimate on the SRAMs' typical-only views), of which the
 cells take 34.6 mW. The static drop at the feed points below was 2.42% on
 VDD and 1.59% on VSS, against 3% per rail.
 
@@ -778,30 +793,36 @@ The narrower die holds six such straps of VDD against seven in
 8.4 Against ldpc_dec
 --------------------
 
-The derivative's figures from run 19 are given beside those of
-``ldpc_dec`` from run 17. Power and timing through the SRAMs are
-estimates.
+The derivative's figures are given beside those of ``ldpc_dec``, both
+from run 20. Power and timing through the SRAMs are estimates.
 
 =============================  ================  ================
 figure                         ldpc_dec          ldpc_dec_compact
 =============================  ================  ================
 die (um)                       280.80 x 226.80   267.84 x 213.84
 die area (um2)                 63,685            57,275
-utilization, with spares       70.43%            78.33%
-setup at SS, hold at FF (ps)   +15.3, +8.2       +12.9, +6.2
-power, cells (mW)              144.4, 35.6       143.4, 34.6
-IR drop, VDD / VSS             2.08%, 2.17%      2.42%, 1.59%
-clock slew at TT (ps)          25.3              55.2
-clk_core arrival at SS (ps)    407.3             381.6
-spare groups, spares           137, 2,603        128, 2,432
+utilization, with spares       70.37%            78.33%
+setup at SS, hold at FF (ps)   +18.5, +8.0       +12.9, +6.1
+power, cells (mW)              143.9, 35.2       143.4, 34.6
+IR drop, VDD / VSS             2.17%, 2.08%      2.42%, 1.59%
+clock slew at TT (ps)          29.0              55.2
+clk_core arrival at SS (ps)    382.2             381.6
+spare groups, spares free      137, 2,603        128, 2,425
 =============================  ================  ================
 
 8.5 Metal-only changes
 ----------------------
 
-The derivative carries spare groups by the rules of section 7.1 (128 groups, 2,432 spares, 1.52% of the standard-cell area, every cell
-within 25.92 um of a complete group).
-The ECO procedure of section 7.2 applies to it with ``OUTLINE=
-ldpc_dec_compact``, but it has not been carried through on this outline:
-the drill's base, laid out from the copy with the planted bug by the
-derivative's flow, did not route clean (run 19 record, section 6).
+The derivative carries spare groups by the rules of section 7.1 (128
+groups, 2,432 spares, 1.52% of the standard-cell area). Release 1.6
+takes the register-port repair onto seven of them by the procedure of
+section 7.2: the scan flop ``spare_c02_r00_flop0``, renamed
+``u_cfg_if.ack_seen``, and six gates of groups ``c02_r00`` and
+``c00_r00`` (an AND2, an inverter, two NOR2 and two AOI21). The patch
+(``tests/cases/eco_register_port/compact/metal_fix.patch``) reroutes 22
+nets on M1 to M5. The new flop joins the scan chain of its ``clk_cfg``
+leaf, which gains one flop and one inversion, so the top's scan patterns
+must be written from the netlist of release 1.6. Every standard cell
+still lies within 29.16 um of a complete group, with the two groups in
+use left out. The derivative's own ECO drill was not carried through,
+since its base did not route clean (run 19 record, section 6).
