@@ -65,3 +65,11 @@ run,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,groute_edges_over_adjusted,route
 19_compact,eco,5.9,0,6.4,2430,0,,43248
 19_compact,final,5.8,0,6.5,2430,0,,43248
 19_compact,signoff,12.9,0,6.2,2430,0,0,43248
+20_register_port,place,7.6,0,-14.7,,,,42318
+20_register_port,cts,15.5,0,5.4,,,,43126
+20_register_port,groute,-28.2,-1030,8.1,835,,,43267
+20_register_port,eco,9.8,0,8.1,835,0,,43285
+20_register_port,final,9.6,0,8.1,835,0,,43285
+20_register_port,signoff,18.5,0,8.0,835,0,0,43285
+20_register_port_compact,eco_metal,5.8,0,6.4,,0,,43248
+20_register_port_compact,signoff,12.9,0,6.1,,0,0,43248
