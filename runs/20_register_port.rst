@@ -217,8 +217,10 @@ simulation. The figures are those of run 19 but for the hold slack at FF
 the two groups in use left out). The ECN loop, timed to every register
 that its compare writes, has +24.4 ps (+36.4 ps to the pointers alone),
 the insertion loop +44.2 ps and the gate enables +51.1 ps, with no
-exception, on sign-off's SS parasitics. The release run (``--release``)
-was not made.
+exception, on sign-off's SS parasitics. Every own check passed on the
+mended layout, the spare check with the patch named, and each bad-input
+twin failed as it must; ``make signoff`` exited 0. The release run
+(``--release``) was not made.
 
 6. Not done or open
 ===================
