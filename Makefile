@@ -691,7 +691,8 @@ endif
 
 layout:
 ifdef LAYOUT_ECO
-	$(MAKE) $(LAYOUT_ECO_ARGS) eco-patch-check eco-metal
+	$(MAKE) $(LAYOUT_ECO_ARGS) eco-patch-check
+	$(MAKE) $(LAYOUT_ECO_ARGS) eco-metal
 	ln -sfn 7_eco_metal.odb $(LAYOUT_DIR)/6_final.odb
 else
 	$(MAKE) all
