@@ -222,11 +222,23 @@ mended layout, the spare check with the patch named, and each bad-input
 twin failed as it must; ``make signoff`` exited 0. The release run
 (``--release``) was not made.
 
-6. Not done or open
+6. CI
+=====
+
+CI (``.ci/run``) on a clean clone of commit 54dede8 with an empty HOME,
+alone on the machine, passed in 3,360 s against 2,469 s for release 1.5
+(6aced67). The derivative's layout now builds its base, derives and
+proves the patch and runs the ECO stage, beside the release's layout. A
+first attempt stopped at once: under ``make -j`` the ECO stage's stamp
+asked for the base's database before the patch check had laid the base
+out, and the two steps now run one after the other (b1511f2).
+
+7. Not done or open
 ===================
 
 * The release run (``signoff run ... --release``) was not made for
   either outline; ``make signoff`` passed for both.
+* CI leaves 240 s under its bar of 3,600 s.
 * ``make OUTLINE=ldpc_dec_compact all`` lays the repaired RTL out afresh
   in the derivative's outline, which does not close (section 3.2). Only
   the mended layout is signed off.
