@@ -231,7 +231,10 @@ alone on the machine, passed in 3,360 s against 2,469 s for release 1.5
 proves the patch and runs the ECO stage, beside the release's layout. A
 first attempt stopped at once: under ``make -j`` the ECO stage's stamp
 asked for the base's database before the patch check had laid the base
-out, and the two steps now run one after the other (b1511f2).
+out, and the two steps now run one after the other (b1511f2). A second
+attempt was void: a sign-off process of the stopped attempt had survived
+and emptied the new clone's function folder. The run above was started
+after every such process had ended.
 
 7. Not done or open
 ===================
