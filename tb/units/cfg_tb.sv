@@ -400,9 +400,6 @@ module cfg_tb;
   int      latency_min        = 1000;
   int      latency_max        = 0;
 
-  // Four-phase access as the interface describes it. The fields are
-  // scrambled once cfg_req is low, so a late capture shows up. Straight
-  // after an access the next one may start as soon as cfg_ack is seen low.
   // Raises cfg_req with the fields and returns at the drive point where
   // cfg_ack is first seen at 1
   task automatic request_until_ack(input logic we, input logic [7:0] address, input logic [31:0] data,
@@ -422,6 +419,9 @@ module cfg_tb;
     end while (~cfg_ack);
   endtask
 
+  // Four-phase access as the interface describes it. The fields are
+  // scrambled once cfg_req is low, so a late capture shows up. Straight
+  // after an access the next one may start as soon as cfg_ack is seen low.
   task automatic access(input logic we, input logic [7:0] address, input logic [31:0] data, output logic [31:0] rdata);
     int waited;
     if (($realtime != user_done_time) | ($urandom_range(0, 1) == 1)) begin
@@ -942,19 +942,7 @@ module cfg_tb;
     endcase
     next_data = $urandom;
     rises     = ack_rises;
-    cfg_req   = 1'b1;
-    cfg_we    = next_we;
-    cfg_addr  = next_addr;
-    cfg_wdata = next_data;
-    waited    = 0;
-    do begin
-      @(negedge clk_cfg);
-      waited++;
-      if (waited > ACCESS_LIMIT) begin
-        fail($sformatf("%s: no cfg_ack for the next access", name));
-        break;
-      end
-    end while (~cfg_ack);
+    request_until_ack(next_we, next_addr, next_data, $sformatf("%s: the next access", name), waited);
     rdata     = cfg_rdata;
     cfg_req   = 1'b0;
     cfg_we    = 1'($urandom);
